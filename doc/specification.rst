@@ -1,0 +1,535 @@
+========================
+Buhl-LA specification
+========================
+
+Buhl-LA predicts, for each sounded user of a Wi-Fi 7 access point, the
+post-precoding SINR of every tone group and the highest MCS that one and two
+spatial streams can carry, and rates each 20 MHz subchannel for puncturing.
+It is a flat hard macro in ASAP7, ``buhl_la``, one instance per radio,
+closed at 1.125 GHz at the SS corner (0.63 V, 100 C). The ports, word
+formats, registers and the outcome of colliding requests are given in the
+Buhl-LA interface document; this document gives the units, arithmetic,
+memories, clocking and floorplan.
+
+1. Data flow
+============
+
+A user's sounding record enters on the west edge and its decision record
+leaves on the east edge. The block works on two users at once: the front end
+fills one SINR bank while the search reads the other. The steps are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Work per user of 512 tone groups
+   * - 1
+     - ingest
+     - 3 header beats, then 3 beats of 128 bits per tone group
+   * - 2
+     - effective channel
+     - four complex MACs, one per entry of the 2x2 product ``H V``, one tone group every 4 cycles
+   * - 3
+     - SINR unit
+     - log2 SINR for one stream and for each of two streams, 3 values per tone group
+   * - 4
+     - SINR banks
+     - 3 macros of 128x64 per bank, two banks, 4 values of 16 bits per word
+   * - 5
+     - plane read and crossbar
+     - ``W`` words per cycle from the active bank to ``L = 4W`` lanes
+   * - 6
+     - compression lanes
+     - ``x = s - c'``, then ``exp(-2^x)`` from the 64-segment table
+   * - 7
+     - reduction tree and accumulators
+     - ``L`` values per cycle into a 26-bit total and a per-subchannel sum
+   * - 8
+     - search
+     - steps the MCS until the threshold is bracketed, 14 candidates at most per stream count
+   * - 9
+     - rating and record
+     - subchannel ratings from the partial-sum macros, 256-bit decision record
+
+The front end takes 4 cycles per tone group, 2,048 cycles and a short
+pipeline delay for a full user. The search bounds throughput. A candidate
+of ``n`` streams reads ``8 n S`` words, ``W`` a cycle, and consecutive
+candidates are separated by the turnaround from the last plane read of one
+to the first plane read of the next, at most 17 cycles. At ``L = 8`` and
+``S = 16`` the worst case is 14 x 64 + 14 x 128 = 2,688 read cycles plus 28
+turnarounds, at most 3,164 cycles against the 3,300 allowed. For any lane
+count the worst case must stay within 21,500/L + 600 cycles per user.
+
+2. Units and arithmetic
+=======================
+
+2.1 Ingest
+----------
+
+Ingest takes the header beats, keeps the noise power of each present
+subchannel, and assembles each tone group's three beats into the 384-bit
+word of the interface document (section 2.2). It checks the beat count
+against ``chan_tlast`` and closes a malformed user with an error flag, as
+the interface document states (section 2.3).
+
+2.2 Effective channel
+---------------------
+
+MAC ``(r, c)`` accumulates ``H[r][k] V[k][c]`` over ``k`` = 0 to 3, one
+complex product a cycle. The exact 25-bit sums are rounded half-up to 16
+bits:
+
+``Heff[r][c] = (sum + 256) >>> 9``
+
+for the real and imaginary parts alike. No saturation is needed: the
+result lies between -16,384 and 16,368.
+
+2.3 SINR unit
+-------------
+
+With ``G = Heff^H Heff`` and ``N`` the noise power of the tone group's
+subchannel (subchannel ``t >> 5`` for tone group ``t``), the unit forms the
+exact integers
+
+- ``g11 = |Heff[0][0]|^2 + |Heff[1][0]|^2`` and ``g22`` likewise for column 1,
+- ``g12 = conj(Heff[0][0]) Heff[0][1] + conj(Heff[1][0]) Heff[1][1]``,
+- ``D = g11 g22 - |g12|^2``, which is never negative.
+
+It then writes three signed 16-bit log2 values with 8 fraction bits:
+
+- ``s0 = Lg(g11) - Lg(N)``, the one-stream SINR with the first precoder column,
+- ``s1 = Lg(N g11 + D) - Lg(N) - Lg(N + g22)``, the MMSE SINR of stream 1,
+- ``s2 = Lg(N g22 + D) - Lg(N) - Lg(N + g11)``, that of stream 2.
+
+The arguments stay below 2^61 and the results within 16 bits, so no
+saturation is needed. The datapath is shared four ways at one tone group
+every 4 cycles.
+
+``Lg(v)`` is the truncating log2 of an unsigned integer, with 8 fraction
+bits. For ``v`` of 0 or 1 it is 0. Otherwise, with ``p`` the position of the
+leading one and ``f`` the 8 bits that follow it (zero-filled when ``p`` is
+below 8),
+
+``Lg(v) = 256 p + f + C[f >> 4]``
+
+where ``C`` is the 16-entry correction table of section 3.2. The table is
+``floor(256 (log2(1 + u) - u))`` at the centre ``u = (j + 0.5)/16`` of each
+sixteenth.
+
+2.4 SINR banks
+--------------
+
+Each bank holds one user in three 128x64 macros. A word holds the values of
+4 consecutive tone groups of one kind, tone group ``4w + q`` in bits
+``[16q+15:16q]`` of word ``w``. Kind 0 is ``s0``, kinds 1 and 2 are ``s1`` and
+``s2``. A user with ``S`` subchannels has ``8 S`` words of each kind. Word
+``w`` of kind 0 has the index ``g = w``, word ``w`` of kind 1 has ``g = 128 +
+w`` and of kind 2 ``g = 128 + 8 S + w``, so the two-stream words form one
+run. Index ``g`` is stored in macro ``g mod 3`` at address ``g div 3``, and any
+three consecutive indices lie in different macros.
+
+The front end writes the three words of a 4-tone-group step on three
+different cycles of the 16 that the step takes. A bank is free once the
+search has made its last read of it.
+
+2.5 Plane read, crossbar and lanes
+----------------------------------
+
+A one-stream candidate reads ``g`` = 0 to ``8 S - 1``, and a two-stream
+candidate ``g`` = 128 to ``128 + 16 S - 1``, ``W`` consecutive words each
+cycle. The crossbar routes value ``q`` of the ``i``-th word of a cycle to lane
+``4 i + q``. Read data is registered by flops at the macro pins.
+
+Each lane subtracts the candidate's broadcast value ``c'`` and saturates the
+difference to the table's range:
+
+``x = min(max(s - c', -3072), 1023)``
+
+It then evaluates ``E(x) = 65535 exp(-2^x)`` from the 64 segments of section
+3.1, with ``seg = (x + 3072) >> 6`` and ``frac = (x + 3072) & 63``:
+
+``y = BASE[seg] - ((SLOPE[seg] frac) >> 6)``
+
+which is an unsigned 16-bit value. ``c'`` is the candidate's calibration
+factor minus the user's offset, saturated to 16 bits signed.
+
+2.6 Reduction tree and accumulators
+-----------------------------------
+
+The tree sums the ``L`` lane values of each cycle. The candidate total is a
+single-cycle 26-bit add. A subchannel sum closes every 8 words of one kind
+(32 values) and is written to the partial-sum macro. At ``W = 3`` a cycle can
+hold words of two subchannels, and the tree then splits its sum in two.
+Words past the end of a run in a candidate's last cycle contribute
+nothing.
+
+2.7 Search
+----------
+
+For stream count ``n`` the search starts from the user's start MCS
+(limited to 13) and evaluates candidate ``m``: it streams the run, compares
+the total with ``THR(n, m) >> (4 - scode)`` and passes when the total is at
+most that value. After a pass at MCS 13, or after a pass that follows a
+fail of ``m + 1``, the result is ``m``. After a pass it steps up; after a fail
+at MCS 0 the result is none, and after any other fail it steps down. The
+one-stream search runs first, then the two-stream search, each evaluating
+at most 14 candidates.
+
+The record's stream count is the one with the higher rate, ``n RATE[m]``
+from the table of section 3.3, and one stream on a tie. A stream count
+that found no MCS has rate 0. When neither passes, ``mcs_valid`` is low.
+
+When both searches have ended, the user's start MCS fields are written back
+as the two results, 0 for none, keeping the offset as it stands then.
+
+2.8 Partial sums and rating
+---------------------------
+
+Two 64x64 two-port macros hold the subchannel sums, one per stream count,
+at address {user buffer, candidate parity, subchannel}, so the last two
+candidates of two users are kept. In the two-stream macro the kind-1 sum of
+a subchannel is written to bits [31:0] of its word and the kind-2 sum to
+bits [63:32], each under the write mask, and the rating adds them.
+
+When a user's searches end, ``THR(n, m)`` and ``THR(n, m + 1)`` of the chosen
+stream count and MCS are latched for the rating, and the rating of that user
+then runs while the next user is searched. Subchannel ``i < S`` is rated
+against the subchannel threshold ``THR >> 4``:
+
+- 2 if ``m < 13`` and the sum of candidate ``m + 1`` is at most ``THR(n, m + 1) >> 4``,
+- otherwise 1 if the sum of candidate ``m`` is at most ``THR(n, m) >> 4``,
+- otherwise 0.
+
+For a two-stream choice the sum is the kind-1 and kind-2 sums added. When
+neither stream count passed, the rating uses ``n = 1`` and ``m = 0``, whose
+candidate was the last one-stream candidate, and gives 0 or 1 only.
+
+The level of subchannel ``i`` is its candidate-``m`` sum shifted right by 15
+for one stream and by 16 for two, 6 bits.
+
+2.9 Decision record
+-------------------
+
+The record (interface document, section 3) is assembled by the rating and
+queued for ``dec_tdata``. The queue holds two records.
+
+2.10 Offsets and feedback
+-------------------------
+
+The 64x21 macro holds each user's offset word: the offset in bits [12:0]
+(signed, log2 units with 8 fraction bits), the one-stream start MCS in
+[16:13] and the two-stream start MCS in [20:17]. Reports, the search's read
+at user start and the start-MCS write-back share the single port through
+one read-modify-write pipeline with same-address forwarding. The search
+reads before the write-back, and a report can be taken between them. After
+a core reset a 64-cycle walk writes zero to every address before
+``fb_ready`` or ``chan_tready`` rise.
+
+2.11 Register ring, commit and active table
+------------------------------------------
+
+The ring station and the staged table are in the ring domain; the active
+table is in the core domain. A commit copies the staged table in one core
+cycle through a four-phase request and acknowledge handshake, at a boundary
+between users. The core copies only while its synchronized request is high
+and its acknowledge is low, and the search holds at the boundary while such
+a request waits, so every candidate of a user and its rating use one table.
+The rules for resets during a commit are in the interface document
+(section 5.4).
+
+3. Fixed tables
+===============
+
+3.1 Exponential table
+---------------------
+
+The 64 segments of ``E(x) = 65535 exp(-2^x)`` cover ``x`` from -12 to 4 in
+steps of 0.25. ``BASE[i]`` is ``floor(E(-12 + i/4))`` and ``SLOPE[i]`` is
+``BASE[i] - BASE[i + 1]``, with ``BASE[64] = 0``. The table is listed below.
+
+   =====  =======  =====  =====  =====  =======  =====  =====
+   Seg    x start  Base   Slope  Seg    x start  Base   Slope
+   =====  =======  =====  =====  =====  =======  =====  =====
+   0      -12.00   65519  4      32     -4.00    61564  724
+   1      -11.75   65515  3      33     -3.75    60840  849
+   2      -11.50   65512  4      34     -3.50    59991  995
+   3      -11.25   65508  5      35     -3.25    58996  1162
+   4      -11.00   65503  7      36     -3.00    57834  1352
+   5      -10.75   65496  7      37     -2.75    56482  1566
+   6      -10.50   65489  8      38     -2.50    54916  1807
+   7      -10.25   65481  10     39     -2.25    53109  2071
+   8      -10.00   65471  13     40     -2.00    51038  2358
+   9      -9.75    65458  14     41     -1.75    48680  2663
+   10     -9.50    65444  17     42     -1.50    46017  2977
+   11     -9.25    65427  20     43     -1.25    43040  3292
+   12     -9.00    65407  25     44     -1.00    39748  3588
+   13     -8.75    65382  28     45     -0.75    36160  3847
+   14     -8.50    65354  34     46     -0.50    32313  4047
+   15     -8.25    65320  41     47     -0.25    28266  4158
+   16     -8.00    65279  48     48     0.00     24108  4156
+   17     -7.75    65231  58     49     0.25     19952  4020
+   18     -7.50    65173  68     50     0.50     15932  3740
+   19     -7.25    65105  80     51     0.75     12192  3323
+   20     -7.00    65025  97     52     1.00     8869   2795
+   21     -6.75    64928  114    53     1.25     6074   2201
+   22     -6.50    64814  135    54     1.50     3873   1605
+   23     -6.25    64679  161    55     1.75     2268   1068
+   24     -6.00    64518  190    56     2.00     1200   637
+   25     -5.75    64328  226    57     2.25     563    335
+   26     -5.50    64102  267    58     2.50     228    150
+   27     -5.25    63835  317    59     2.75     78     57
+   28     -5.00    63518  374    60     3.00     21     17
+   29     -4.75    63144  443    61     3.25     4      4
+   30     -4.50    62701  522    62     3.50     0      0
+   31     -4.25    62179  615    63     3.75     0      0
+   =====  =======  =====  =====  =====  =======  =====  =====
+
+3.2 Log2 correction
+-------------------
+
+The correction ``C[j]`` for ``j`` = 0 to 15 is listed below.
+
+   ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+   ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   3    9    13   17   19   21   21   21   21   20   18   16   13   9    6    2
+   ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+3.3 Rate table
+--------------
+
+``RATE[m]`` is the data rate of MCS ``m`` per stream and subcarrier, in
+twelfths of a bit, as listed below.
+
+   ===  ==============  ========
+   MCS  Modulation      RATE
+   ===  ==============  ========
+   0    BPSK 1/2        6
+   1    QPSK 1/2        12
+   2    QPSK 3/4        18
+   3    16-QAM 1/2      24
+   4    16-QAM 3/4      36
+   5    64-QAM 2/3      48
+   6    64-QAM 3/4      54
+   7    64-QAM 5/6      60
+   8    256-QAM 3/4     72
+   9    256-QAM 5/6     80
+   10   1024-QAM 3/4    90
+   11   1024-QAM 5/6    100
+   12   4096-QAM 3/4    108
+   13   4096-QAM 5/6    120
+   ===  ==============  ========
+
+4. Memories
+===========
+
+Nine macros are placed, all from the platform, each behind a wrapper and
+simulated by a behavioural model of the project's own, because the platform
+ships stubs or models with other ports. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - 6
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - SINR banks, 3 per bank
+   * - 2
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - partial sums, one per stream count
+   * - 1
+     - ``fakeram7_64x21``
+     - 5.51 x 11.20
+     - offset words
+
+The single-port macros read and write at the rising edge when ``ce_in`` is
+high; read data appears after the edge and holds until the next enabled
+edge, and a write returns the old word. The two-port macro writes the bits
+that ``wmask_in`` selects. The design never reads and writes one address
+of a macro in the same cycle. The Liberty views are typical-only, so their
+arcs carry a 10% derate, and figures that rest on them are estimates.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks in each mode are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 3% of each period (26.67 ps and 300 ps) and hold
+uncertainty 8 ps. The crossings are the commit request and acknowledge, the
+staged table (qualified by the synchronized commit request), the core status
+read back over the ring (table valid and core reset), and the two resets.
+Each is bounded by ``set_max_delay`` of 0.889 ns with ``set_false_path
+-hold``.
+
+5.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in each domain. Every other flop resets
+synchronously, because ASAP7's scan flops have no asynchronous reset, or
+has no reset where it holds only data. The minimum lengths (interface
+document, section 6) cover the synchronizer (2 cycles), the clock-gate
+latch (1 cycle) and the longest reset pipeline, with margin.
+
+5.3 Clock gating
+----------------
+
+The core tree gates whole branches near its root. The branches are listed
+below, with what keeps each one running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Contents
+     - Enable
+   * - front end
+     - ingest, MACs, SINR unit, bank writes
+     - a beat waiting in the input register, or a user in progress
+   * - search
+     - plane read, crossbar, lanes, tree, accumulators, search control
+     - a full bank waiting, or a search in progress
+   * - rating
+     - rating, record assembly, record queue
+     - a rating in progress, or a record queued
+   * - feedback
+     - report buffer, offset pipeline, clearing walk
+     - a report waiting, an access in flight, or the walk
+   * - active table
+     - the active copy of the staged table
+     - the commit copy
+
+Only the port handshakes, the gate enables, the commit synchronizers and the
+reset synchronizers stay on. Synthesis infers finer gates from register
+enables. Each macro clock has a gate of its own, enabled by the macro's chip
+enable. Every gate is forced open while its domain's synchronized reset is
+asserted, so that synchronous resets reach every flop, and every gate's test
+enable is ``scan_en``.
+
+5.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` is high, and every port is held to 5 ns of the 10 ns period.
+Full scan uses 8 chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. A chain
+holds flops of one clock domain only and never ends on a synchronizer's
+first stage. Flops are swapped for scan flops after the floorplan and
+stitched by location after a first global placement.
+
+6. Floorplan and power grid
+===========================
+
+6.1 Outline
+-----------
+
+The block is a rectangle 1.25 times as wide as it is tall, sized for a
+starting utilization of 46%. The first estimate, 50,000 cells (about
+6,600 um2 with scan flops) and 2,697 um2 of macros, gives a core of about
+20,200 um2, 159 x 127 um. The outline is computed again from the first
+full synthesis and fixed at RTL freeze.
+
+6.2 Regions
+-----------
+
+The regions follow the data flow from west to east, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x from west)
+     - Contents
+   * - 0 to 48 um
+     - ingest by the west pins, MACs, SINR unit
+   * - 48 to 103 um
+     - SINR banks as two facing columns of three macros: bank 0 mirrored (pins east) at the west, bank 1 unmirrored (pins west) at the east, each column centred on the core's height. The channel of about 21 um between them holds the plane read flops, the write registers and the crossbar
+   * - 103 to 140 um
+     - lanes in two columns either side of the tree, broadcast registers for ``c'`` beside them, accumulators and search control at the tree's root
+   * - 140 to 159 um
+     - partial-sum macros at the tree's east side, rating and record, offset macro by the feedback pins, record queue by the east pins
+   * - north strip
+     - ring station and staged table under the ring pins, active table between them and the lanes
+
+Every signal pin of the macros is on one vertical edge (M4), so they are
+placed unrotated or mirrored about the vertical axis, never turned, and keep
+halos for pin escape and the hold buffers that their 50 ps hold time needs.
+The macros block M1 to M4 only, so M5 to M7 route over them.
+
+6.3 Power grid
+--------------
+
+Signals route on M1 to M7. Power uses M1 rails, M5 and M6 straps that also
+cross the macros' M4 supply pins, M7 connection straps, and an M8/M9 mesh
+whose straps are the block's supply pins. Static IR drop is at most 2% per
+rail, with the macros counted at 2.0 mW (128x64), 1.5 mW (64x64) and
+0.6 mW (64x21).
+
+7. Sizes and margins
+====================
+
+The main sizes and margins are derived below.
+
+- Stream: a full user is 3 + 3 x 512 = 1,539 beats of 128 bits.
+- Bank addressing: 128 + 256 = 384 words per user, 128 words per macro.
+- Total: 1,024 x 65,535 < 2^26, so a 26-bit accumulator cannot overflow; a
+  one-stream total of 512 values fits 25 bits.
+- Subchannel sums: 32 x 65,535 < 2^21 for one stream and 64 x 65,535 <
+  2^22 for two, so a 32-bit half word holds either.
+- Offset word: 13 + 4 + 4 = 21 bits.
+- Throughput at ``L = 8``: 3,164 of 3,300 cycles in the worst case; at
+  ``L = 4``, 5,852 of 5,975.
+- Port budgets: channel 360 ps, decision 450 ps and feedback 400 ps of the
+  889 ps period, each to or from one register stage inside the pin.
+
+8. Verification
+===============
+
+The reference model (``tb/buhl_la_model.sv``) implements this document and
+the interface document in SystemVerilog, and the self-checking testbench
+compares every decision record and every ring answer with it. The test plan
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``test=random``
+     - random users of every bandwidth and random tables, every record against the model
+   * - ``test=malformed``
+     - early and late ``chan_tlast`` and bad ``scode``, error records and resynchronization
+   * - ``test=backpressure``
+     - random ``dec_tready`` and ``chan_tvalid`` gaps
+   * - ``test=feedback``
+     - reports and collisions, including reports for the user being searched and set operations
+   * - ``test=ring``
+     - ring reads and writes, refused writes and commits during traffic, words for other stations, answered words passed unchanged
+   * - ``test=resets``
+     - each reset alone in mid-traffic, both together, at minimum length, in each cycle of a commit handshake, and an access in the first cycle after each reset
+   * - ``test=workload``
+     - back-to-back worst-case users, then idle with both clocks running; prints ``FIGURE user_cycles N`` and the power windows
