@@ -423,7 +423,7 @@ takes a word with ``answered`` low and ``hop`` zero: it carries out the read
 or write, sets ``answered`` and ``status``, replaces ``data`` with the read
 value on a read, and passes the word on. Every word leaves through one
 register stage, in arrival order. ``ring_in_ready`` is low while the ring
-side is in reset.
+side is in reset, and ``ring_out_valid`` is low then.
 
 5.3 Registers
 -------------
@@ -475,8 +475,8 @@ Unlisted bits read as zero and are ignored on writes.
      - r
      - [0] commit pending, [1] active table valid, [2] core in reset, [3] staged writes locked
 
-Addresses 0x0E, 0x0F, 0x1E, 0x1F, 0x2E, 0x2F, 0x3E, 0x3F and those above 0x49
-other than the ones listed answer with status 2 and zero data. A write to
+Every address not listed answers a read or a write with status 2 and zero
+data. A write to
 ``STATUS`` answers status 2. A write to the staged table or ``COMMIT``
 while a commit is pending, or while staged writes are locked, is refused
 with status 1 and changes nothing.
@@ -506,9 +506,8 @@ A ring reset clears the station, the request and the pending flag but not
 the staged table. Staged writes and commits are then refused until the
 acknowledge has been seen low, so the core is never copying while the table
 changes. A commit that the core had not acknowledged when a ring reset
-began may or may not take effect; since the staged table was unchanged,
-both outcomes give the same active table, and only ``STATUS`` bit 1 tells
-whether it is valid.
+began may or may not take effect, so the host commits again after a ring
+reset.
 
 6. Resets
 =========
@@ -526,7 +525,7 @@ synchronizer in their own domain. Their minimum lengths are listed below.
      - 16 ``clk`` cycles, with ``clk`` running
      - every core register, the record queue, the feedback buffer, the commit acknowledge and the active table's valid flag
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
+     - 8 ``ring_clk`` cycles, with ``ring_clk`` running
      - the station, the commit request and pending flag
 
 A core reset alone leaves the ring working: words pass and the staged table

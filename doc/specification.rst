@@ -171,11 +171,12 @@ nothing.
 For stream count ``n`` the search starts from the user's start MCS
 (limited to 13) and evaluates candidate ``m``: it streams the run, compares
 the total with ``THR(n, m) >> (4 - scode)`` and passes when the total is at
-most that value. After a pass at MCS 13, or after a pass that follows a
-fail of ``m + 1``, the result is ``m``. After a pass it steps up; after a fail
-at MCS 0 the result is none, and after any other fail it steps down. The
-one-stream search runs first, then the two-stream search, each evaluating
-at most 14 candidates.
+most that value. The search ends with result ``m`` after a pass at MCS 13,
+after a pass that follows a fail of ``m + 1``, and after a fail of ``m + 1``
+that follows a pass of ``m``. It ends with no result after a fail at MCS 0.
+Otherwise it steps up after a pass and down after a fail. The one-stream
+search runs first, then the two-stream search, each evaluating at most 14
+candidates.
 
 The record's stream count is the one with the higher rate, ``n RATE[m]``
 from the table of section 3.3, and one stream on a tie. A stream count
@@ -228,7 +229,7 @@ a core reset a 64-cycle walk writes zero to every address before
 ``fb_ready`` or ``chan_tready`` rise.
 
 2.11 Register ring, commit and active table
-------------------------------------------
+-------------------------------------------
 
 The ring station and the staged table are in the ring domain; the active
 table is in the core domain. A commit copies the staged table in one core
@@ -530,6 +531,10 @@ is listed below.
    * - ``test=ring``
      - ring reads and writes, refused writes and commits during traffic, words for other stations, answered words passed unchanged
    * - ``test=resets``
-     - each reset alone in mid-traffic, both together, at minimum length, in each cycle of a commit handshake, and an access in the first cycle after each reset
+     - each reset alone in mid-traffic, both together, at minimum length, from a random start state, in each cycle of a commit handshake, and an access in the first cycle after each reset
    * - ``test=workload``
      - back-to-back worst-case users, then idle with both clocks running; prints ``FIGURE user_cycles N`` and the power windows
+
+A short test of the project's own runs the workload at 4 and 12 lanes
+against 21,500/L + 600 cycles per user; at 12 lanes it also exercises the
+tree's split of a cycle that straddles two subchannels.

@@ -1,0 +1,179 @@
+=====================
+Buhl-LA design review
+=====================
+
+Buhl-LA is the post-precoding SINR and MCS predictor of the access point, a
+flat ASAP7 hard macro at 1.125 GHz with one instance per radio. Before
+design work began, its plan was reviewed against the requirements by working
+concrete cases through it: areas and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Findings R1 to R8 came from that review. Findings
+R9 to R13 were found afterwards by reading the plan in the same way. Nothing
+was run to find any of them, each held for the plan, and each is settled in
+the Buhl-LA specification and the Buhl-LA interface.
+
+1. Findings
+===========
+
+The findings are listed below with the fix and the run that covers each.
+No covering run has been made yet. The testbench runs (``test=...``, Buhl-LA
+specification, section 8) come with the testbench, which is being written.
+The four-state reset simulation, the gated-flop count and the idle power
+script come with the first full pass to GDS, and the floorplan check in CI
+and the run record of the first placement come with that placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - An ACK or NACK for a user can arrive during that user's own search of
+       about 3,000 cycles. The decision wrote the whole 21-bit offset word
+       back from the copy read at user start, because the 64x21 macro has no
+       write mask, and the report was undone.
+     - The start-MCS write-back is a read-modify-write through the report
+       pipeline with same-address forwarding, and it changes only the start
+       MCS fields (Buhl-LA specification, section 2.10, and Buhl-LA
+       interface, section 7).
+     - ``test=feedback``, with reports for the user being searched and every
+       offset checked against the model
+   * - R2
+     - high
+     - A ring reset while a commit was pending cleared the staged table. The
+       core could then copy cleared or partly rewritten values at the next
+       boundary between users.
+     - The ring reset leaves the staged data alone, and the core copies only
+       while its synchronized request is high. After a ring reset, staged
+       writes are refused until the acknowledge is seen low. A core reset
+       marks the active table invalid and holds ``chan_tready`` low until a
+       commit completes (Buhl-LA interface, sections 5.4 and 6).
+     - ``test=resets``, with each reset alone and both together in each cycle
+       of a commit handshake, from a random start state
+   * - R3
+     - high
+     - Flops behind a closed branch gate never saw their synchronous reset.
+       A reset from a random or post-scan state could leave the search in
+       the middle of a candidate, and a commit synchronizer behind a closed
+       gate would never see a request.
+     - Every clock gate is forced open while its domain's synchronized reset
+       is asserted, and each minimum reset length covers the gate latch and
+       the longest reset pipeline. The commit synchronizers are not gated
+       (Buhl-LA specification, sections 5.2 and 5.3).
+     - ``test=resets`` from a random start state with gates closed, and the
+       four-state reset simulation (first full pass to GDS)
+   * - R4
+     - high
+     - Three 16.72 um macros in a row did not fit the 55 um bank band with
+       room for their pins. With every signal pin on one edge, 4.8 um was
+       left for 192 read flops, hold buffers and halos.
+     - The banks are two facing columns of three macros, bank 0 mirrored
+       with its pins east and bank 1 unmirrored with its pins west. The
+       21 um channel between them holds the read flops, the write registers
+       and the crossbar (Buhl-LA specification, section 6.2).
+     - Floorplan check in CI, and channel density, pin access and crossbar
+       timing in the run record of the first placement
+   * - R5
+     - medium
+     - The 16-bit ring had neither ready nor framing. Words were dropped
+       while one instance was in ring reset, and a station leaving reset in
+       the middle of a frame could take a data word for a header.
+     - Each transaction is one 64-bit word with valid and ready in both
+       directions, and ``ring_in_ready`` is low during ring reset (Buhl-LA
+       interface, sections 5.1 and 5.2).
+     - ``test=resets``, with a ring reset while words pass, and ``test=ring``
+   * - R6
+     - medium
+     - At 12 lanes, reading each subchannel separately left a lane group
+       idle one cycle in three. A worst-case user took 2,492 cycles against
+       21,500/12 + 600 = 2,392.
+     - Each kind is read as one contiguous run, the tree splits a cycle that
+       straddles two subchannels, and the two-stream sums are the two halves
+       of one word written under the write mask (Buhl-LA specification,
+       sections 2.4 to 2.6 and 2.8).
+     - ``test=workload`` at the chosen lane count. The split occurs only at
+       12 lanes.
+   * - R7
+     - medium
+     - A commit that took effect between a user's search and its rating
+       compared the user's sums with the new thresholds, so its ratings
+       disagreed with its chosen MCS.
+     - ``THR(n, m)`` and ``THR(n, m + 1)`` of the chosen MCS are latched when
+       the search ends (Buhl-LA specification, section 2.8).
+     - ``test=ring``, with a changed table committed in back-to-back traffic
+       and every record checked against the model
+   * - R8
+     - low
+     - A macro written by one gated branch and read by another could not sit
+       behind either gate. The first user after idle lost its SINR writes,
+       or the last user read a stopped macro.
+     - Each macro clock has its own gate, enabled by the macro's chip enable
+       (Buhl-LA specification, section 5.3).
+     - ``test=workload`` (first user after idle, last user before the idle
+       window), and the gated-flop count and idle power script (first full
+       pass to GDS)
+   * - R9
+     - high
+     - An answer left its station with hop count 0, so the next radio's
+       station took it for a new request. It repeated the write on the wrong
+       instance, or replaced the read data with its own register.
+     - The ring word carries an ``answered`` bit, set by the answering
+       station. A word with ``answered`` set passes every station unchanged
+       (Buhl-LA interface, sections 5.1 and 5.2).
+     - ``test=ring``: words with ``answered`` set pass unchanged at hop 0,
+       and the hop count decrements at each station
+   * - R10
+     - high
+     - A core reset during the commit acknowledge cleared the acknowledge and
+       the table-valid flag. The ring side took the falling acknowledge as a
+       finished commit and never asked again, so ``chan_tready`` stayed low
+       for ever.
+     - The ring side raises its request again whenever it sees the
+       acknowledge low while the synchronized table-valid flag is low
+       (Buhl-LA interface, section 5.4).
+     - ``test=resets``, with a core reset in each cycle of a commit
+       handshake
+   * - R11
+     - high
+     - After a core reset the active table holds no valid offset steps until
+       the first commit. A report taken in that window stepped the offset by
+       an undefined amount.
+     - ``fb_ready`` stays low until the clearing walk and the first commit
+       after the reset have completed (Buhl-LA interface, sections 4
+       and 5.4).
+     - ``test=feedback``: reports offered before the first commit are not
+       taken
+   * - R12
+     - medium
+     - A commit could take effect between a user's one-stream and two-stream
+       searches, so the two stream counts of one user were judged against
+       different tables.
+     - The copy is made only at a boundary between users, and the search
+       holds there while a commit waits (Buhl-LA specification,
+       section 2.11, and Buhl-LA interface, sections 5.4 and 7).
+     - ``test=ring``, with a changed table committed in back-to-back traffic
+       and every record matching one table in full
+   * - R13
+     - medium
+     - When no MCS passed for either stream count there was no chosen MCS to
+       rate against, and the subchannel ratings were undefined.
+     - The rating uses one-stream MCS 0 and gives 0 or 1 only, and the
+       record shows no MCS, with ``mcs_valid`` low (Buhl-LA specification,
+       section 2.8).
+     - ``test=random``, with jammed subchannels
+
+2. Budgets that held
+====================
+
+The review also recomputed the plan's budgets and found them sound: the
+stream length, the front-end rate, the bank addressing, the accumulator
+widths, the search bound and its bracketing pair, the offset word, the cycle
+budget at 4 and 8 lanes, the candidate turnaround, the port budgets, the pin
+counts on each edge, idle power with leakage, static IR drop and the scan
+chains. The sizes that verification relies on are derived in the Buhl-LA
+specification, section 7.
