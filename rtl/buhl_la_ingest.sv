@@ -352,16 +352,22 @@ module buhl_la_ingest #(
     end
   end
 
+  logic ready_reg;
+
   assign ready_next = accept_enable & ~parked & ~park & boundary_ok
                     & ~(third_possible & group_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chan_tready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      chan_tready <= ready_next;
+      ready_reg <= ready_next;
     end
   end
+
+  // The reset is asserted asynchronously, so the ready register can still be
+  // high in the first cycle of a reset. Masking it keeps the port closed then.
+  assign chan_tready = ready_reg & ~rst;
 
   // ===========================================================================
   // Wake

@@ -17,6 +17,11 @@ module buhl_la_record_queue (
 
   logic push;
   logic pop;
+  logic valid_reg;
+
+  // The reset is asserted asynchronously, so the valid register can still be
+  // high in the first cycle of a reset. Masking it keeps the port quiet then.
+  assign dec_tvalid = valid_reg & ~rst;
 
   assign push = record_valid && record_ready;
   assign pop  = dec_tvalid && dec_tready;
@@ -30,19 +35,19 @@ module buhl_la_record_queue (
   logic [255:0] held_data;
 
   assign record_ready = !held_valid;
-  assign busy      = dec_tvalid || held_valid;
+  assign busy      = valid_reg || held_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dec_tvalid <= 1'b0;
+      valid_reg  <= 1'b0;
       held_valid <= 1'b0;
     end else begin
       if (pop) begin
-        dec_tvalid <= held_valid || push;
+        valid_reg  <= held_valid || push;
         held_valid <= 1'b0;
       end else if (push) begin
-        dec_tvalid <= 1'b1;
-        held_valid <= dec_tvalid;
+        valid_reg  <= 1'b1;
+        held_valid <= valid_reg;
       end
     end
   end
@@ -54,13 +59,13 @@ module buhl_la_record_queue (
       end else if (push) begin
         dec_tdata <= record_data;
       end
-    end else if (push && !dec_tvalid) begin
+    end else if (push && !valid_reg) begin
       dec_tdata <= record_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push && dec_tvalid && !pop) begin
+    if (push && valid_reg && !pop) begin
       held_data <= record_data;
     end
   end

@@ -1,0 +1,18 @@
+// =============================================================================
+// buhl_la_clock_gate.sv : clock gate around the kit's ICG cell
+// =============================================================================
+module buhl_la_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
