@@ -1,0 +1,53 @@
+# =============================================================================
+# tools.mk : command lines of synthesis, layout, simulation and equivalence
+# =============================================================================
+
+LIB_DIR       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS    := $(foreach macro,fakeram7_128x64 fakeregfile_64x64 fakeram7_64x21,$(LIB_DIR)/$(macro).lib)
+SS_CELL_LIBS  := $(foreach flavour,LVT SLVT RVT,\
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+
+# -----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# -----------------------------------------------------------------------------
+# $(1) output folder, $(2) sources
+synthesize = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) > $(1)/synth.log 2>&1 \
+             || { tail -20 $(1)/synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Layout (laypnr)
+# -----------------------------------------------------------------------------
+# $(1) script, $(2) log, $(3) environment words
+layout_run = env $(3) laypnr -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+layout     = $(layout_run) || { tail -20 $(2); exit 1; }
+
+# -----------------------------------------------------------------------------
+# Simulation (Poppy)
+# -----------------------------------------------------------------------------
+# four states: $(1) top, $(2) seed, $(3) sources and options
+SIMULATE        = poppy sim --top $(1) --seed $(2) $(3)
+# the module of $(4) starts from drawn values instead of x
+SIMULATE_RANDOM = poppy sim --top $(1) --seed $(2) --two-state=random:$(2) --two-state-module $(4) $(3)
+
+# -----------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# -----------------------------------------------------------------------------
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real folder with its inputs one level down.
+# $(1) folder, $(2) netlist, $(3) hints folder, $(4) sources
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top buhl_la $(addprefix --lib ,$(SS_CELL_LIBS) $(MACRO_LIBS)) \
+	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(4) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(3) $(1)/in/hints
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SS_CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,\]|]|" \
+	  tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+endef
