@@ -1,0 +1,331 @@
+# =============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# =============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram7_128x64 fakeregfile_64x64 fakeram7_64x21} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set settings {}
+foreach file $::env(CHECK_SETTINGS) {
+  set channel [open $file]
+  set settings [dict merge $settings [read $channel]]
+  close $channel
+}
+
+# routing layers of the locked limits
+set channel [open signoff/buhl_la.limits.toml]
+set limits [read $channel]
+close $channel
+regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> top_layer
+regexp -line {^top_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc report {name faults detail} {
+  if {[llength $faults]} {
+    puts "FAIL $name: [join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? " and [expr {[llength $faults] - 10}] more" : ""}]"
+    incr ::failed
+  } else {
+    puts "PASS $name: $detail"
+    incr ::passed
+  }
+}
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# The net that feeds this one through the buffers and inverter pairs of
+# repair; an odd number of inverters gives NULL.
+proc buffered_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "INV"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  expr {$inverted ? "NULL" : $net}
+}
+
+proc layer_level {name} {
+  [$::tech findLayer $name] getRoutingLevel
+}
+
+set core [$block getCoreArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Utilization and outline
+# -----------------------------------------------------------------------------
+# The starting utilization of the specification is 46%; placement repair may
+# add a few points on top.
+set faults {}
+set area 0.0
+foreach inst [$block getInsts] {
+  set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {[dict get $settings utilization] != 0.46} {
+  lappend faults "the flow starts at [dict get $settings utilization], not 0.46"
+}
+if {$utilization < 0.44 || $utilization > 0.52} {
+  lappend faults [format "placed utilization %.1f%% is not near 46%%" [expr {100 * $utilization}]]
+}
+if {abs($aspect - 1.25) > 0.01} {
+  lappend faults [format "core aspect %.3f is not 1.25" $aspect]
+}
+report utilization $faults [format "%.1f%% placed, core %.2f x %.2f um (%.3f:1)" \
+  [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]] $aspect]
+
+# -----------------------------------------------------------------------------
+# Macro keep-outs
+# -----------------------------------------------------------------------------
+set halo_x [expr {round([dict get $settings macro_halo_x] * $dbu)}]
+set halo_y [expr {round([dict get $settings macro_halo_y] * $dbu)}]
+set faults {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
+  foreach cell $cells {
+    set cbox [$cell getBBox]
+    if {[$cbox xMin] < $x1 && $x0 < [$cbox xMax] && [$cbox yMin] < $y1 && $y0 < [$cbox yMax]} {
+      lappend faults "[$cell getName] in the keep-out of [$macro getName]"
+    }
+  }
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < $x1 && $x0 < [$rbox xMax] && [$rbox yMin] < $y1 && $y0 < [$rbox yMax]} {
+      lappend faults "row [$row getName] runs into the keep-out of [$macro getName]"
+    }
+  }
+}
+report keep-outs $faults [format "%d macros clear by %.2f um across and %.2f um along" \
+  [llength $macros] [um $halo_x] [um $halo_y]]
+
+# -----------------------------------------------------------------------------
+# Macro orientation and banks
+# -----------------------------------------------------------------------------
+set faults {}
+set columns {0 {} 1 {}}
+foreach macro $macros {
+  set name [$macro getName]
+  set orient [$macro getOrient]
+  if {$orient ni {R0 MY}} {
+    lappend faults "$name is $orient"
+    continue
+  }
+  if {[regexp {g_macro\\?\[([0-5])} $name -> index]} {
+    set bank [expr {$index / 3}]
+    set wanted [expr {$bank == 0 ? "MY" : "R0"}]
+    if {$orient ne $wanted} {
+      lappend faults "$name of bank $bank is $orient, not $wanted"
+    }
+    dict lappend columns $bank $macro
+  } elseif {$orient ne "R0"} {
+    lappend faults "$name is $orient, not R0 with its pins west"
+  }
+}
+report "macro orientation" $faults "every macro R0 or MY, bank 0 mirrored, bank 1 unmirrored"
+
+set faults {}
+set west [dict get $columns 0]
+set east [dict get $columns 1]
+if {[llength $west] != 3 || [llength $east] != 3} {
+  lappend faults "banks hold [llength $west] and [llength $east] macros, not 3 and 3"
+} else {
+  set west_edge [tcl::mathfunc::max {*}[lmap macro $west { [$macro getBBox] xMax }]]
+  set east_edge [tcl::mathfunc::min {*}[lmap macro $east { [$macro getBBox] xMin }]]
+  foreach column [list $west $east] {
+    if {[llength [lsort -unique [lmap macro $column { [$macro getBBox] xMin }]]] != 1} {
+      lappend faults "a bank is not one column"
+    }
+  }
+  set channel [um [expr {$east_edge - $west_edge}]]
+  if {abs($channel - [dict get $settings bank_channel]) > 0.5 || $channel < 18.0 || $channel > 24.0} {
+    lappend faults [format "channel between the banks is %.2f um" $channel]
+  }
+}
+report "bank columns" $faults [format "two facing columns of three, channel %.2f um" [expr {[llength $faults] ? 0 : $channel}]]
+
+# -----------------------------------------------------------------------------
+# Pin sides
+# -----------------------------------------------------------------------------
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set sides {chan_* west dec_* east fb_* east ring_* north scan_* south clk south rst_n south}
+set faults {}
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set wanted ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+                          [expr {[$die yMax] - $y}] north [expr {$y - [$die yMin]}] south]
+      set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+      if {$side ne $wanted} {
+        lappend faults "$name on the $side edge, not $wanted"
+      } elseif {$name in {clk rst_n} && abs($x - $middle) > 0.05 * [$die dx]} {
+        lappend faults "$name is [format %.1f [um [expr {$x - $middle}]]] um off the south centre"
+      }
+      if {[layer_level [[$box getTechLayer] getName]] > [layer_level $top_layer]} {
+        lappend faults "$name on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  incr count
+}
+report "pin sides" $faults "$count signal pins on their edges, clk and rst_n at the south centre"
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+# Synchronizer stages stay plain, so that no chain ends on one.
+set synchronizer_patterns {*_sync.stage* u_core_reset.stage* u_ring_reset.stage*}
+set scan_enable [$block findNet scan_en]
+set faults {}
+set scan_flops {}
+set plain 0
+set gates 0
+foreach cell $cells {
+  set master [[$cell getMaster] getName]
+  set name [$cell getName]
+  if {[string match SDF* $master]} {
+    lappend scan_flops $cell
+    if {[buffered_source [[$cell findITerm SE] getNet]] ne $scan_enable} {
+      lappend faults "$name has SE off scan_en"
+    }
+  } elseif {[string match DFF* $master]} {
+    set synchronizer 0
+    foreach pattern $synchronizer_patterns {
+      if {[string match $pattern $name]} {
+        set synchronizer 1
+      }
+    }
+    if {$synchronizer} {
+      incr plain
+    } else {
+      lappend faults "$name is a plain $master"
+    }
+  } elseif {[string match ICG* $master]} {
+    incr gates
+    if {[buffered_source [[$cell findITerm SE] getNet]] ne $scan_enable} {
+      lappend faults "clock gate $name has its test enable off scan_en"
+    }
+  }
+}
+if {![llength $scan_flops]} {
+  lappend faults "no scan flop"
+}
+report "scan flops" $faults "[llength $scan_flops] scan flops, $plain synchronizer flops left plain, $gates clock gates on scan_en"
+
+# Chains are stitched by location after the first placement in a later step.
+# Until then every SI pin must still be on its own flop's QN, and this check
+# fails as soon as a chain appears that it cannot yet judge.
+set stitched {}
+foreach flop $scan_flops {
+  set net [buffered_source [[$flop findITerm SI] getNet]]
+  if {$net ne [[$flop findITerm QN] getNet] && $net ne $scan_enable} {
+    lappend stitched [$flop getName]
+  }
+}
+if {[llength $stitched]} {
+  puts "FAIL scan chains: [llength $stitched] flops are stitched, which this check does not judge yet"
+  incr failed
+} else {
+  puts "N/A scan chains: not stitched yet, every SI pin on its own flop's QN"
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+set faults {}
+foreach key {signal_layers clock_layers} {
+  lassign [split [dict get $settings $key] -] low high
+  if {[layer_level $high] > [layer_level $top_layer]} {
+    lappend faults "$key reach $high above $top_layer"
+  }
+}
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          dict set supply_layers [[$wire getTechLayer] getName] 1
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$layer ni {M8 M9}} {
+            lappend faults "supply pin [$bterm getName] on $layer"
+          }
+        }
+      }
+    }
+  } else {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      lappend faults "signal net [$net getName] is wired already"
+    }
+  }
+}
+foreach layer {M8 M9} {
+  if {![dict exists $supply_layers $layer]} {
+    lappend faults "no supply mesh on $layer"
+  }
+}
+if {[layer_level $top_supply_layer] < [layer_level M9]} {
+  lappend faults "supply layers end at $top_supply_layer"
+}
+report "routing layers" $faults "signals [dict get $settings signal_layers] (clocks [dict get $settings clock_layers]) up to $top_layer, M8/M9 supply only, supply pins on M8/M9"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
