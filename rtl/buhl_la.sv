@@ -2,7 +2,7 @@
 // buhl_la.sv : Buhl-LA top level
 // =============================================================================
 module buhl_la #(
-  parameter int LANES = 8
+  parameter int LANES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -329,6 +329,20 @@ module buhl_la_rating
   assign meets_next = allow_next && (sum_d <= sub_thr_m1);
   assign level      = streams ? sum_d[21:16] : sum_d[20:15];
 
+  logic [1:0] rating;
+
+  always_comb begin
+    if (meets_next) begin
+      rating = 2'd2;
+    end else if (meets_m_held) begin
+      rating = 2'd1;
+    end else begin
+      rating = 2'd0;
+    end
+  end
+
+  // Fields are written by constant slices: a slice at a register index read
+  // differently in one synthesis front end.
   always_ff @(posedge clk) begin
     if (hand_valid && hand_ready) begin
       ratings <= 32'd0;
@@ -336,15 +350,13 @@ module buhl_la_rating
     end
     if (valid_d && !next_d) begin
       meets_m_held <= meets_m;
-      levels[6*sub_d +: 6] <= level;
     end
-    if (valid_d && next_d) begin
-      if (meets_next) begin
-        ratings[2*sub_d +: 2] <= 2'd2;
-      end else if (meets_m_held) begin
-        ratings[2*sub_d +: 2] <= 2'd1;
-      end else begin
-        ratings[2*sub_d +: 2] <= 2'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (valid_d && !next_d && sub_d == 4'(i)) begin
+        levels[6*i +: 6] <= level;
+      end
+      if (valid_d && next_d && sub_d == 4'(i)) begin
+        ratings[2*i +: 2] <= rating;
       end
     end
   end
