@@ -32,19 +32,23 @@ layout     = $(layout_run) || { tail -20 $(2); exit 1; }
 SIMULATE        = poppy sim --top $(1) --seed $(2) $(3)
 # the module of $(4) starts from drawn values instead of x
 SIMULATE_RANDOM = poppy sim --top $(1) --seed $(2) --two-state=random:$(2) --two-state-module $(4) $(3)
+# scan shift on a netlist, zero delay: $(1) netlist, $(2) cell models, $(3) plusargs, $(4) log
+scan_shift = poppy sim --top scan_shift_tb --seed 1 -nospecify scripts/scan_shift_tb.sv $(2) \
+             $(wildcard models/*.v) $(1) $(3) > $(4) 2>&1
 
 # -----------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # -----------------------------------------------------------------------------
 # eqcheck refuses paths through links and inputs in its working folder, so it
-# runs in the real folder with its inputs one level down.
+# runs in the real folder with its inputs one level down. The chains drive
+# scan_out, which the RTL ties low, so the port leaves both designs.
 # $(1) folder, $(2) netlist, $(3) hints folder, $(4) sources
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	gatesyn ref --top buhl_la $(addprefix --lib ,$(SS_CELL_LIBS) $(MACRO_LIBS)) \
+	gatesyn ref --top buhl_la $(addprefix --lib ,$(SS_CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(4) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
-	cp $(2) $(1)/in/net.v
+	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/' $(2) > $(1)/in/net.v
 	cp -r $(3) $(1)/in/hints
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SS_CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,\]|]|" \
 	  tools/eqcheck.yaml.in > $(1)/job.yaml
