@@ -23,7 +23,6 @@ array set budget {channel     360
                   feedback    400
                   ring        4500
                   scan        445}
-set scan_clocks {clk}
 
 source constraints/channel.sdc
 source constraints/decision.sdc

@@ -23,7 +23,6 @@ array set budget {channel     5000
                   feedback    5000
                   ring        5000
                   scan        5000}
-set scan_clocks {clk ring_clk}
 
 source constraints/channel.sdc
 source constraints/decision.sdc

@@ -165,8 +165,10 @@ their output registers directly. The ports are listed below.
 All three streaming interfaces follow AXI4-Stream rules: a transfer takes
 place at a rising clock edge where valid and ready are both high, and a
 valid word is held unchanged until it is transferred. ``scan_en`` is held
-low in functional operation. ``scan_in`` is unused and ``scan_out`` is driven
-low until the chains are stitched.
+low in functional operation. The RTL leaves ``scan_in`` unused and drives
+``scan_out`` low; in the layout each ``scan_out`` bit is the last flop of
+its chain, so in functional operation it shows that flop's data and is
+undefined after a reset.
 
 2. Channel stream
 =================

@@ -2,14 +2,38 @@
 # checks.tcl : stops for gaps in constraints, macros and supplies
 # =============================================================================
 
-# Every endpoint timed, every input and output with a delay, no loop.
+# Every endpoint timed, every input and output with a delay, no loop. Input
+# ports that drive nothing (fb_data[31:21]) are listed as unconstrained
+# endpoints once their delays count from a reference pin. With no path
+# behind them they are passed over.
 proc require_constrained {report} {
   check_setup -verbose > $report
   set channel [open $report]
-  set text [read $channel]
+  set lines [split [read $channel] \n]
   close $channel
-  if {[regexp -line {^Warning: There (is|are) .*$} $text gap]} {
-    error "constraints leave gaps ($gap), listed in $report"
+  set block [ord::get_db_block]
+  set listed {}
+  foreach line $lines {
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+      dict set listed $heading {}
+    } elseif {[string trim $line] ne "" && [info exists heading]} {
+      dict lappend listed $heading [string trim $line]
+    }
+  }
+  set gaps {}
+  dict for {heading names} $listed {
+    if {![llength $names]} {
+      lappend gaps $heading
+    }
+    foreach name $names {
+      set port [$block findBTerm $name]
+      if {[string match "*unconstrained endpoint*" $heading] && $port ne "NULL" &&
+          [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+      lappend gaps "$heading: $name"
+    }
+  }
+  if {[llength $gaps]} {
+    error "constraints leave [llength $gaps] gaps, such as [lindex $gaps 0], listed in $report"
   }
 }
 
@@ -92,5 +116,19 @@ proc read_constraints {file} {
   }
   if {$failed} {
     return -options $options $message
+  }
+}
+
+# No marker of the router's own rule check on the routed design.
+proc require_clean_routing {report} {
+  drt::check_drc -output_file $report
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  if {$markers} {
+    error "$markers routing violations, listed in $report"
   }
 }

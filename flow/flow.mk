@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis to placement of buhl_la, with the placed-design checks
+# flow.mk : synthesis to GDS of buhl_la, checks and sign-off
 # =============================================================================
 
 FLOW_BUILD    ?= $(BUILD)/flow
@@ -8,10 +8,10 @@ SYNTH_THREADS := 4
 RTL_LISTED    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES     ?= $(if $(strip $(RTL_LISTED)),$(RTL_LISTED),rtl/buhl_la_pkg.sv $(filter-out rtl/buhl_la_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES     := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FILES)
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl tools/layout_hooks.tcl $(SDC_FILES)
 SIGNOFF_CONFIG ?= signoff/buhl_la.toml
 
-.PHONY: synth floorplan place eqcheck early check_floorplan check_floorplan_fails flow_ci
+.PHONY: synth floorplan place cts grt route eco gds picture scan_shift scan_shift_fails clock_skew clock_skew_fails signoff equivalence early check_floorplan check_floorplan_fails check_chains_fails flow_ci
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
@@ -30,16 +30,91 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth/synth.v $(LAYOUT_COMMON) \
 	$(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$<)
 
 place: $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/chains.tcl
 	@rm -f $@ $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v $(FLOW_BUILD)/place.settings
 	$(call layout,flow/place.tcl,$(FLOW_BUILD)/place.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+
+cts: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
+	@rm -f $@ $(FLOW_BUILD)/cts.def
+	$(call layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+
+grt: $(FLOW_BUILD)/grt.odb
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(LAYOUT_COMMON) flow/grt.tcl
+	@rm -f $@ $(FLOW_BUILD)/grt.def
+	$(call layout,flow/grt.tcl,$(FLOW_BUILD)/grt.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+
+route: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(LAYOUT_COMMON) flow/route.tcl
+	@rm -f $@ $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.spef
+	$(call layout,flow/route.tcl,$(FLOW_BUILD)/route.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+
+# The ECO stage writes the final DEF, netlist, SPEF and database.
+eco: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(LAYOUT_COMMON) flow/eco.tcl
+	@rm -f $@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
+	$(call layout,flow/eco.tcl,$(FLOW_BUILD)/eco.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$< FLOW_SPEF=$(FLOW_BUILD)/route.spef)
+
+gds: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ \
+	  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
+
+picture: $(FLOW_BUILD)/final.png
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/final.def $@ 900
+
+# -----------------------------------------------------------------------------
+# Scan shift on the final netlist
+# -----------------------------------------------------------------------------
+SHIFT_DIR    := $(FLOW_BUILD)/shift
+scan_lengths := $$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' $(FLOW_BUILD)/scan_chains.txt)
+
+$(SHIFT_DIR)/cells.v: scripts/scan_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_cells.py $@
+
+scan_shift: $(FLOW_BUILD)/final.odb $(SHIFT_DIR)/cells.v scripts/scan_shift_tb.sv
+	$(call scan_shift,$(FLOW_BUILD)/final.v,$(SHIFT_DIR)/cells.v,$(scan_lengths),$(SHIFT_DIR)/shift.log) \
+	  || { tail -12 $(SHIFT_DIR)/shift.log; exit 1; }
+	@grep -E '^(PASS|FAIL) chain|passed' $(SHIFT_DIR)/shift.log
+
+# A copy of the netlist in which the middle flop of chain 3 has lost its scan
+# input must fail on chain 3 and on no other chain.
+scan_shift_fails: $(FLOW_BUILD)/final.odb $(SHIFT_DIR)/cells.v scripts/scan_shift_tb.sv
+	cut=$$(awk '$$1 == "chain" && $$2 == 3 { for (n = 0; n < $$4 / 2; n++) getline; print $$1; exit }' \
+	  $(FLOW_BUILD)/scan_chains.txt | tr -d '\\') \
+	awk 'BEGIN { target = "\\" ENVIRON["cut"] " " } index($$0, target) { inside = 1 } \
+	  inside { sub(/\.SI\([^)]*\)/, ".SI()") } inside && /;/ { inside = 0 } { print }' \
+	  $(FLOW_BUILD)/final.v > $(SHIFT_DIR)/cut.v
+	! cmp -s $(FLOW_BUILD)/final.v $(SHIFT_DIR)/cut.v
+	! $(call scan_shift,$(SHIFT_DIR)/cut.v,$(SHIFT_DIR)/cells.v,$(scan_lengths),$(SHIFT_DIR)/cut.log)
+	grep -E '^(PASS|FAIL) chain' $(SHIFT_DIR)/cut.log
+	test "$$(grep -c '^FAIL chain' $(SHIFT_DIR)/cut.log)" = 1 && grep -q '^FAIL chain 3:' $(SHIFT_DIR)/cut.log
+
+# -----------------------------------------------------------------------------
+# Core clock skew on the final layout
+# -----------------------------------------------------------------------------
+clock_skew: $(FLOW_BUILD)/final.odb scripts/clock_skew.tcl
+	$(call layout,scripts/clock_skew.tcl,$(FLOW_BUILD)/clock_skew.log,SKEW_DEF=$(FLOW_BUILD)/final.def SKEW_SPEF=$(FLOW_BUILD)/final.spef)
+	@grep -E '^(PASS|FAIL)|registers' $(FLOW_BUILD)/clock_skew.log
+
+# A copy of the final DEF in which one leaf buffer of the core tree is a
+# delay cell must fail.
+clock_skew_fails: $(FLOW_BUILD)/final.odb scripts/clock_skew.tcl
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	sed -E '0,/^( +- clkbuf_leaf_[0-9]+_clk )[A-Za-z0-9_]+ /s//\1HB4xp67_ASAP7_75t_R /' \
+	  $(FLOW_BUILD)/final.def > $(FLOW_BUILD)/check_bad/slow_leaf.def
+	! cmp -s $(FLOW_BUILD)/final.def $(FLOW_BUILD)/check_bad/slow_leaf.def
+	! $(call layout_run,scripts/clock_skew.tcl,$(FLOW_BUILD)/check_bad/clock_skew.log,SKEW_DEF=$(FLOW_BUILD)/check_bad/slow_leaf.def SKEW_SPEF=$(FLOW_BUILD)/final.spef)
+	grep '^FAIL core clock skew' $(FLOW_BUILD)/check_bad/clock_skew.log
 
 # -----------------------------------------------------------------------------
 # Checks of the placed design
 # -----------------------------------------------------------------------------
-eqcheck: $(FLOW_BUILD)/eqcheck/passed
-$(FLOW_BUILD)/eqcheck/passed: $(FLOW_BUILD)/place.odb tools/eqcheck.yaml.in
-	$(call equivalence,$(realpath $(FLOW_BUILD))/eqcheck,$(FLOW_BUILD)/place.v,$(FLOW_BUILD)/synth/hints,$(RTL_FILES))
+equivalence: $(FLOW_BUILD)/equivalence/passed
+$(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/place.odb $(EQUIVALENCE_JOB)
+	$(call equivalence,$(realpath $(FLOW_BUILD))/equivalence,$(FLOW_BUILD)/place.v,$(FLOW_BUILD)/synth/hints,$(RTL_FILES))
 	touch $@
 
 early: $(FLOW_BUILD)/place.odb
@@ -58,4 +133,36 @@ check_floorplan_fails: $(FLOW_BUILD)/place.odb
 	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_floorplan.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/turned.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
 	grep -q '^FAIL macro orientation' $(FLOW_BUILD)/check_bad/check_floorplan.log
 
-flow_ci: place eqcheck early check_floorplan check_floorplan_fails
+# The check must also reject a copy in which the head of chain 3 has lost
+# its link to scan_in[3].
+check_chains_fails: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	head=$$(awk '$$1 == "chain" && $$2 == 3 { getline; print $$1; exit }' $(FLOW_BUILD)/scan_chains.txt); \
+	awk -v pin="( $$head SI )" '{ at = index($$0, pin); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)); print }' \
+	  $(FLOW_BUILD)/place.def > $(FLOW_BUILD)/check_bad/cut.def
+	! cmp -s $(FLOW_BUILD)/place.def $(FLOW_BUILD)/check_bad/cut.def
+	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_chains.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/cut.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
+	grep '^FAIL scan chains' $(FLOW_BUILD)/check_bad/check_chains.log
+
+flow_ci: place equivalence early check_floorplan check_floorplan_fails check_chains_fails
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every stage is rebuilt as far as it is out of date, then the sign-off
+# command runs whole and the project's own checks after it, on the layout
+# that sign-off judged even if a source changes meanwhile. Any failure fails
+# the target, once all have run.
+SIGNOFF_CHECKS := check_floorplan scan_shift clock_skew own_checks
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(FLOW_BUILD)/place.odb -o $(FLOW_BUILD)/final.odb $$check \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl : global placement, repair and legalization
+# place.tcl : global placement, scan chains, repair, legalization
 # =============================================================================
 
 source flow/setup.tcl
@@ -20,10 +20,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density 0.60
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+source flow/chains.tcl
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port that switches meets a buffer, not logic. scan_en is held by the
+# case analysis of both modes and keeps its tree of repair buffers.
+buffer_ports
+
+# -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_limits -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 require_legal_macros

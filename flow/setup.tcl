@@ -56,3 +56,17 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICGx*DC_*}
 
 source flow/checks.tcl
+source tools/layout_hooks.tcl
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+# Repair skips the nets of ports under case analysis, but sign-off holds the
+# scan_en tree to its slew and load limits in both modes, so the case
+# analysis is lifted while the limits are repaired.
+proc repair_limits {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+

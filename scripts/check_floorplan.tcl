@@ -261,22 +261,129 @@ if {![llength $scan_flops]} {
 }
 report "scan flops" $faults "[llength $scan_flops] scan flops, $plain synchronizer flops left plain, $gates clock gates on scan_en"
 
-# Chains are stitched by location after the first placement in a later step.
-# Until then every SI pin must still be on its own flop's QN, and this check
-# fails as soon as a chain appears that it cannot yet judge.
-set stitched {}
-foreach flop $scan_flops {
-  set net [buffered_source [[$flop findITerm SI] getNet]]
-  if {$net ne [[$flop findITerm QN] getNet] && $net ne $scan_enable} {
-    lappend stitched [$flop getName]
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Each chain runs from scan_in[i] to scan_out[i] over flops of one clock
+# domain, and every scan flop lies on exactly one chain. The links may hold
+# repair buffers and inverters.
+set chain_count 8
+set faults {}
+
+# the net and the count of inverters behind a net, through buffers and inverters
+proc scan_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "INV"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  list $net $inversions
 }
-if {[llength $stitched]} {
-  puts "FAIL scan chains: [llength $stitched] flops are stitched, which this check does not judge yet"
-  incr failed
-} else {
-  puts "N/A scan chains: not stitched yet, every SI pin on its own flop's QN"
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
 }
+
+# successors by the net that feeds their SI pin
+set followers {}
+set polarity {}
+foreach flop $scan_flops {
+  lassign [scan_source [[$flop findITerm SI] getNet]] net inversions
+  if {$net eq "NULL"} {
+    lappend faults "[$flop getName] has no scan input"
+    continue
+  }
+  dict lappend followers [$net getName] $flop
+  dict set polarity [$flop getName] $inversions
+}
+
+set on_chain {}
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set port_in [$block findBTerm "scan_in\[$index\]"]
+  set port_out [$block findBTerm "scan_out\[$index\]"]
+  if {$port_in eq "NULL" || $port_out eq "NULL"} {
+    lappend faults "chain $index has no scan_in or scan_out port"
+    continue
+  }
+  set net [$port_in getNet]
+  set flops {}
+  set inversions 0
+  while {[dict exists $followers [$net getName]]} {
+    set next [dict get $followers [$net getName]]
+    if {[llength $next] > 1} {
+      lappend faults "[$net getName] feeds [llength $next] scan inputs"
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $on_chain [$flop getName]]} {
+      lappend faults "[$flop getName] closes a loop on chain $index"
+      break
+    }
+    dict set on_chain [$flop getName] $index
+    lappend flops $flop
+    incr inversions [expr {[dict get $polarity [$flop getName]] + 1}]
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {![llength $flops]} {
+    lappend faults "scan_in\[$index\] reaches no scan flop"
+    continue
+  }
+  lassign [scan_source [$port_out getNet]] tail_net tail_inversions
+  if {$net eq "NULL" || $tail_net ne $net} {
+    lappend faults "chain $index does not end on scan_out\[$index\] after [llength $flops] flops"
+  }
+  incr inversions $tail_inversions
+  set clocks [lsort -unique [lmap flop $flops { clock_source [$flop findITerm CLK] }]]
+  if {[llength $clocks] != 1 || $clocks eq ""} {
+    lappend faults "chain $index mixes or loses clock domains ([join $clocks {, }])"
+  }
+  foreach flop $flops {
+    foreach pattern $synchronizer_patterns {
+      if {[string match $pattern [$flop getName]]} {
+        lappend faults "synchronizer stage [$flop getName] is on chain $index"
+      }
+    }
+  }
+  lappend lengths [format "%d:%s:%d%s" $index [lindex $clocks 0] [llength $flops] [expr {$inversions % 2 ? "i" : ""}]]
+}
+set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
+if {$unchained} {
+  lappend faults "$unchained scan flops are on no chain"
+}
+report "scan chains" $faults "$chain_count chains of one domain each, every scan flop on one (index:clock:length, i when inverting: [join $lengths { }])"
 
 # -----------------------------------------------------------------------------
 # Routing layers

@@ -7,7 +7,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def   = "build/flow/place.def"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -42,4 +43,63 @@ model = ["models/fakeram7_64x21.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and chained after global placement"
+reason = "scan flops are swapped after the floorplan and chained after global placement; scan_en low is functional operation"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-stage reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "ring reset, asserted asynchronously and released through the two-stage reset synchronizer u_ring_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit_ring.request"]
+reason = "commit request, held by the ring until acknowledged, into the core through u_commit_core.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit_core.ack"]
+reason = "commit acknowledge, held by the core until the request falls, back to the ring through u_commit_ring.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_active.table_valid"]
+reason = "table-valid status level, read over the ring through u_commit_ring.u_valid_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+reason = "core-reset status level, read over the ring through u_commit_ring.u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_staged.cal", "u_staged.thr", "u_staged.step"]
+to     = ["u_active.tbl_cal", "u_active.tbl_thr", "u_active.step"]
+reason = "staged table, held still by the ring while the commit request is high; the core copies it only on the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Netlist structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["fb_data[21]", "fb_data[22]", "fb_data[23]", "fb_data[24]", "fb_data[25]", "fb_data[26]",
+          "fb_data[27]", "fb_data[28]", "fb_data[29]", "fb_data[30]", "fb_data[31]"]
+reason = "reserved bits of a feedback report, ignored by the interface's definition"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The workload run streams back-to-back users and then idles; full-load power
+# is taken over the window that its figures name.
+[power]
+from_ns = "full_from_ns"
+to_ns   = "full_to_ns"

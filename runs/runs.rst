@@ -1,0 +1,145 @@
+====================
+Buhl-LA layout runs
+====================
+
+The table below lists the runs that decided something, in the order they
+were made, with the record that tells each one. Slacks are at SS for setup
+and at FF for hold. They are sign-off's where the stage reached is
+sign-off, and the flow's own estimate or extraction otherwise. Overflow is
+that of global routing, DRC counts the router's markers and, for sign-off
+runs, the deck's markers beyond those of stock blocks. Area is the cells'
+and macros' area as the flow reports it (the macros take 2,697 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - placement before the chains
+     - 8
+     - place
+     - +10.6
+     - 0
+     - -6.3
+     - not run
+     - not run
+     - 9,863
+     - lane count
+   * - placement before the chains
+     - 12
+     - place
+     - +6.7
+     - 0
+     - -7.6
+     - not run
+     - not run
+     - 10,342
+     - lane count
+   * - chains, every scan port on ``clk``
+     - 8
+     - place
+     - -820.5
+     - -1,539.8
+     - -6.3
+     - not run
+     - not run
+     - not recorded
+     - scan ports of the ring chain
+   * - chain 7 ports on ``ring_clk``
+     - 8
+     - place
+     - +7.6
+     - 0
+     - -6.3
+     - not run
+     - not run
+     - not recorded
+     - scan ports of the ring chain
+   * - macro clock pins off during the tree
+     - 8
+     - cts
+     - +13.7
+     - 0
+     - +8.0
+     - not run
+     - not run
+     - 10,239
+     - macro clock pins and the tree
+   * - macro clock pins connected
+     - 8
+     - cts
+     - +29.1
+     - 0
+     - +8.1
+     - not run
+     - not run
+     - 10,091
+     - macro clock pins and the tree
+   * - first routed layout, timing of sign-off
+     - 8
+     - route
+     - +37.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,152
+     - buffers at the ports
+   * - ECO with one routing pass
+     - 8
+     - eco
+     - +30.7
+     - 0
+     - +8.3
+     - 0
+     - 5,944
+     - 10,183
+     - ECO routing markers
+   * - first whole sign-off, M1 open to the router
+     - 8
+     - sign-off
+     - +27.8
+     - 0
+     - +7.0
+     - 0
+     - 3
+     - 10,183
+     - router wire on M1
+   * - branch gates held at the clock pin
+     - 8
+     - eco
+     - +19.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 10,198
+     - branch gates at the root
+   * - second whole sign-off
+     - 8
+     - sign-off
+     - +25.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - not recorded
+     - slew on the scan_en tree
+   * - third and fourth whole sign-off
+     - 12
+     - sign-off (pass)
+     - +36.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,738
+     - sign-off at twelve lanes
