@@ -42,6 +42,8 @@ scan_shift = poppy sim --top scan_shift_tb --seed 1 -nospecify scripts/scan_shif
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs one level down. The chains drive
 # scan_out, which the RTL ties low, so the port leaves both designs.
+EQUIVALENCE_JOB := tools/eqcheck.yaml.in
+
 # $(1) folder, $(2) netlist, $(3) hints folder, $(4) sources
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -51,7 +53,7 @@ define equivalence
 	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/' $(2) > $(1)/in/net.v
 	cp -r $(3) $(1)/in/hints
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SS_CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,\]|]|" \
-	  tools/eqcheck.yaml.in > $(1)/job.yaml
+	  $(EQUIVALENCE_JOB) > $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
 endef
