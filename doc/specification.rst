@@ -450,10 +450,24 @@ stitched by location after a first global placement.
 -----------
 
 The block is a rectangle 1.25 times as wide as it is tall, sized for a
-starting utilization of 46%. The first estimate, 50,000 cells (about
-6,600 um2 with scan flops) and 2,697 um2 of macros, gives a core of about
-20,200 um2, 159 x 127 um. The outline is computed again from the first
-full synthesis and fixed at RTL freeze.
+starting utilization of 46%. The plan's estimate, 50,000 cells (about
+6,600 um2 with scan flops) and 2,697 um2 of macros, gave a core of about
+20,200 um2, 159 x 127 um. The frozen netlist, with 12 lanes and scan flops,
+gives the outline listed below, which is fixed from RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 170.046 x 136.890 um (23,278 um2)
+   * - core
+     - 165.726 x 132.570 um (21,970 um2)
+   * - utilization at the floorplan
+     - 46.5% (cells, taps and macros over the core)
+   * - macros
+     - 2,697 um2
 
 6.2 Regions
 -----------
@@ -502,8 +516,13 @@ The main sizes and margins are derived below.
 - Subchannel sums: 32 x 65,535 < 2^21 for one stream and 64 x 65,535 <
   2^22 for two, so a 32-bit half word holds either.
 - Offset word: 13 + 4 + 4 = 21 bits.
-- Throughput at ``L = 8``: 3,164 of 3,300 cycles in the worst case; at
-  ``L = 4``, 5,852 of 5,975.
+- Throughput: the bound is 21,500/L + 600 cycles per user, 2,392 at the
+  chosen ``L = 12``, 3,287 at 8 and 5,975 at 4. The plan's worst case at
+  ``L = 8`` is 3,164 cycles with 17-cycle turnarounds; the search's
+  turnaround is 12 cycles.
+- Lane count: ``L = 12`` was chosen because its placed cell count (43,803
+  before the clock tree) came nearer the planned 50,000 than that of 8
+  lanes (40,640).
 - Port budgets: channel 360 ps, decision 450 ps and feedback 400 ps of the
   889 ps period, each to or from one register stage inside the pin.
 
@@ -535,6 +554,7 @@ is listed below.
    * - ``test=workload``
      - back-to-back worst-case users, then idle with both clocks running; prints ``FIGURE user_cycles N`` and the power windows
 
-A short test of the project's own runs the workload at 4 and 12 lanes
-against 21,500/L + 600 cycles per user; at 12 lanes it also exercises the
-tree's split of a cycle that straddles two subchannels.
+The block has 12 lanes, so every bench run exercises the tree's split of a
+cycle that straddles two subchannels. A short test of the project's own
+(``make lanes``) runs the workload at 4 and 8 lanes against 21,500/L + 600
+cycles per user.
