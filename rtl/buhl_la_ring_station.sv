@@ -52,7 +52,7 @@ module buhl_la_ring_station (
 
   assign capture = ring_in_valid & ring_in_ready;
   assign rewrite = holding & ~outgoing;
-  assign send    = outgoing & ring_out_ready;
+  assign send    = ring_out_valid & ring_out_ready;
 
   assign holding_next = capture | (holding & ~send);
 
@@ -115,7 +115,9 @@ module buhl_la_ring_station (
     end
   end
 
-  assign ring_out_valid = outgoing;
+  // The reset is asserted asynchronously, so the outgoing flag can still be
+  // high in the first cycle of a reset. Masking it keeps the port quiet then.
+  assign ring_out_valid = outgoing & ~rst;
   assign ring_out_data  = slot;
 
 endmodule

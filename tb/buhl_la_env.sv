@@ -62,11 +62,12 @@ module buhl_la_env
   localparam int ADDRESS_COMMIT = 'h48;
   localparam int ADDRESS_STATUS = 'h49;
 
-  localparam real RING_HALF_NS    = 5.0;
-  localparam real RING_LEAD_NS    = 1.0;
-  localparam int  WATCHDOG_CYCLES = 40000;
-  localparam int  CORE_RESET_MIN  = 16;
-  localparam int  RING_RESET_MIN  = 4;
+  localparam real RING_HALF_NS        = 5.0;
+  localparam real RING_LEAD_NS        = 1.0;
+  localparam int  WATCHDOG_CYCLES     = 40000;
+  localparam int  CORE_RESET_MIN      = 16;
+  localparam int  RING_RESET_MIN      = 8;
+  localparam int  READY_AFTER_RELEASE = 67;
 
   // ===========================================================================
   // Settings and random numbers
@@ -127,6 +128,8 @@ module buhl_la_env
   bit     core_reset_hold = 1'b1;
   int     core_reset_length = CORE_RESET_MIN;
   longint core_release_cycle = -100000;
+  bit     core_ready_seen = 1'b1;
+  int     ready_latency_least = 0;
   int     core_resets = 0;
   bit     core_checks = 1'b0;
   bit     core_gate_closed = 1'b1;
@@ -167,6 +170,7 @@ module buhl_la_env
   longint       record_cycles [$];
   real          record_times [$];
   real          last_beat_time = 0.0;
+  longint       last_beat_cycle = 0;
 
   // feedback driver
   logic [31:0] fb_queue [$];
@@ -273,8 +277,8 @@ module buhl_la_env
            || ring_flights.size() > 0 || ring_queue.size() > 0;
   endfunction
 
-  // The first edge in reset can still complete a transfer, because the port
-  // registers clear on it. From the second edge the design is judged in reset.
+  // Resets are asserted asynchronously, so no ready or valid may be high from
+  // the first edge of a reset.
   function automatic void core_reset_acted();
     bit commit_maybe;
     core_checks = 1'b1;
@@ -305,7 +309,7 @@ module buhl_la_env
 
   function automatic void check_core_transfer(string port);
     progress_cycle = core_cycle;
-    if (core_reset_edges >= 2) fail($sformatf("%s transfer while the core is in reset", port));
+    if (core_reset_edges >= 1) fail($sformatf("%s transfer while the core is in reset", port));
     if (core_gate_closed) fail($sformatf("%s transfer after a core reset before any commit was requested", port));
   endfunction
 
@@ -317,18 +321,27 @@ module buhl_la_env
     end else if (core_reset_edges > 0) begin
       core_reset_edges = 0;
       core_release_cycle = core_cycle;
+      core_ready_seen = 1'b0;
     end
     if (!core_checks || finished) return;
 
     if ($isunknown({chan_tready, dec_tvalid, fb_ready}))
       fail($sformatf("core handshake unknown: chan_tready %b dec_tvalid %b fb_ready %b", chan_tready, dec_tvalid, fb_ready));
-    if (core_reset_edges >= 2 && (chan_tready || fb_ready || dec_tvalid))
-      fail($sformatf("core port active in reset: chan_tready %b fb_ready %b dec_tvalid %b", chan_tready, fb_ready, dec_tvalid));
+    if (core_reset_edges >= 1 && (chan_tready || fb_ready))
+      fail($sformatf("core port ready in reset: chan_tready %b fb_ready %b", chan_tready, fb_ready));
+    if (core_reset_edges >= 1 && dec_tvalid) fail("dec_tvalid high in core reset");
 
-    // Two synchronizer edges and the 64-cycle walk come before either ready may rise.
-    if (core_reset_edges == 0 && core_cycle - core_release_cycle < 66 && (chan_tready || fb_ready))
+    // Counting the first edge with rst_n high as edge 0, edges 0 and 1 release
+    // the synchronizer and edges 2 to 65 make the 64 walk writes. A ready can
+    // rise on edge 66 at the soonest, which is seen from sample 67.
+    if (core_reset_edges == 0 && core_cycle - core_release_cycle < READY_AFTER_RELEASE && (chan_tready || fb_ready))
       fail($sformatf("chan_tready %b fb_ready %b only %0d cycles after the core reset ended", chan_tready, fb_ready,
                      core_cycle - core_release_cycle));
+    if (core_reset_edges == 0 && !core_ready_seen && (chan_tready || fb_ready)) begin
+      core_ready_seen = 1'b1;
+      if (ready_latency_least == 0 || core_cycle - core_release_cycle < ready_latency_least)
+        ready_latency_least = int'(core_cycle - core_release_cycle);
+    end
 
     // channel beat
     if (chan_tvalid && chan_tready) begin
@@ -338,13 +351,13 @@ module buhl_la_env
     end
 
     // decision record
-    if (dec_hold_armed && (dec_tvalid !== 1'b1 || dec_tdata !== dec_last_data))
+    if (dec_hold_armed && rst_n && (dec_tvalid !== 1'b1 || dec_tdata !== dec_last_data))
       fail("a decision record changed or was withdrawn before it was taken");
     dec_hold_armed = dec_tvalid && !dec_tready && rst_n && core_reset_edges == 0;
     dec_last_data = dec_tdata;
     if (dec_tvalid && dec_tready) begin
       progress_cycle = core_cycle;
-      if (core_reset_edges >= 2) fail("decision record leaves in reset");
+      if (core_reset_edges >= 1) fail("decision record leaves in reset");
       if ($isunknown(dec_tdata)) fail($sformatf("decision record with unknown bits: %h", dec_tdata));
       record_received(dec_tdata);
     end
@@ -444,6 +457,7 @@ module buhl_la_env
       chan_entry.window_open = 1'b1;
       chan_entry.offsets.push_back(offset_of[chan_entry.number]);
       last_beat_time = $realtime;
+      last_beat_cycle = core_cycle;
     end
   endfunction
 
@@ -585,8 +599,12 @@ module buhl_la_env
 
     if ($isunknown({ring_in_ready, ring_out_valid}))
       fail($sformatf("ring handshake unknown: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
-    if (ring_reset_edges >= 2 && (ring_in_ready || ring_out_valid))
-      fail($sformatf("ring port active in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+    if (ring_reset_edges >= 1 && ring_in_ready) fail("ring_in_ready high in ring reset");
+    if (ring_reset_edges >= 1 && ring_out_valid) fail("ring_out_valid high in ring reset");
+
+    // The first two edges after the release belong to the synchronizer.
+    if (ring_reset_edges == 0 && ring_cycle - ring_release_cycle < 2 && ring_in_ready)
+      fail($sformatf("ring_in_ready high %0d ring cycles after the ring reset ended", ring_cycle - ring_release_cycle));
 
     // outgoing word
     if (ring_hold_armed && (ring_out_valid !== 1'b1 || ring_out_data !== ring_last_out))
@@ -1023,11 +1041,16 @@ module buhl_la_env
   // traffic in the background
   bit feeding = 1'b0;
 
-  task automatic feed_users(int count, int number_low, int number_high, int largest_scode, int jam_percent);
+  task automatic feed_users(int count, int number_low, int number_high, int largest_scode, int jam_percent,
+                            int error_percent = 0);
     int profile;
     feeding = 1'b1;
     for (int i = 0; i < count && !finished; i++) begin
       while (chan_queue.size() >= 2) wait_core(16);
+      if (error_percent > 0 && chance(error_percent)) begin
+        chan_queue.push_back(make_malformed(random_range(number_low, number_high), random_range(1, 5)));
+        continue;
+      end
       profile = chance(jam_percent) ? (chance(50) ? 1 : 2) : 0;
       chan_queue.push_back(make_user(random_range(number_low, number_high), pick_scode(largest_scode), profile));
     end
@@ -1201,12 +1224,30 @@ module buhl_la_env
     dec_ready_percent = 100;
   endtask
 
+  // Short users and error users pile up behind a stalled decision port until
+  // one user waits in a bank while the next completes in the other.
+  task automatic stalled_pile(int count);
+    dec_stall = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      if (i % 2 == 1) chan_queue.push_back(make_malformed(random_range(0, 15), random_range(1, 5)));
+      else chan_queue.push_back(make_user(random_range(0, 15), 0, 0));
+    end
+    wait_core(6000);
+    dec_stall = 1'b0;
+    wait_records(200000);
+  endtask
+
   task automatic test_backpressure();
     la_table table_value;
     int      count;
     count = user_total > 0 ? user_total : 30;
     table_value = make_table();
     start_up(table_value);
+
+    // An odd first count puts the second pile-up in the other bank.
+    stalled_pile(9);
+    stalled_pile(8);
+
     patterns_on = 1'b1;
     fork
       vary_handshakes();
@@ -1216,7 +1257,7 @@ module buhl_la_env
         load_table(make_table(style));
         commit_table();
       end
-      feed_users(count / 3, 0, 15, 4, 10);
+      feed_users(count / 3, 0, 15, 4, 10, 20);
     end
     wait_records(3000000);
     patterns_on = 1'b0;
@@ -1491,6 +1532,22 @@ module buhl_la_env
     wait_records(200000);
     if (last_record.offset != -2222) fail("the report offered in the first cycle after a core reset was not applied");
 
+    // core resets in the cycles between a user's last beat and its hand-over
+    // to the search, after which that user must leave no record
+    for (int delay = 0; delay < 8; delay += 2) begin
+      longint marker;
+      marker = last_beat_cycle;
+      chan_queue.push_back(make_user(random_range(0, 15), 0, 0));
+      while (last_beat_cycle == marker) wait_core(1);
+      wait_core(delay);
+      core_reset_now(CORE_RESET_MIN);
+      wait_resets_released();
+      wait_core(150);
+      commit_table();
+      chan_queue.push_back(make_user(random_range(16, 31), 0, 0));
+      wait_records(200000);
+    end
+
     // long core reset, watched from the ring
     core_reset_now(200);
     repeat (6) begin
@@ -1655,6 +1712,7 @@ module buhl_la_env
              ring_unlisted_status[0], ring_unlisted_status[2]);
     $display("resets acted: core %0d, ring %0d; STATUS read in a core reset %0d; offsets saturated %0d; %0d core cycles",
              core_reset_total, ring_reset_total, status_in_reset, offset_saturated, core_cycle);
+    $display("first ready after a core reset: %0d cycles at the soonest", ready_latency_least);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
