@@ -143,3 +143,13 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0
      - 10,738
      - sign-off at twelve lanes
+   * - whole sign-off at RTL freeze
+     - 12
+     - sign-off (pass)
+     - +36.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,574
+     - RTL freeze

@@ -4,16 +4,16 @@ buhl_la,bench_full_to_ns,17023.8
 buhl_la,bench_idle_from_ns,19468.2
 buhl_la,bench_idle_to_ns,22135.2
 buhl_la,bench_user_cycles,2130
-buhl_la,cell_area_um2,7936.38
+buhl_la,cell_area_um2,7877.44
 buhl_la,core_area_um2,21970.3
 buhl_la,die_area_um2,23277.6
 buhl_la,excepted_endpoints,4800
 buhl_la,exceptions,12
-buhl_la,hold_slack_ns,0.007327
+buhl_la,hold_slack_ns,0.007047
 buhl_la,max_delays_ns,0.889
 buhl_la,period_ns,0.889
-buhl_la,power_mw,47.3684
-buhl_la,setup_slack_ns,0.036591
-buhl_la,synth_cells,42356
+buhl_la,power_mw,47.1325
+buhl_la,setup_slack_ns,0.036328
+buhl_la,synth_cells,42252
 buhl_la,timed_endpoints,45920
-buhl_la,wire_length_um,250650
+buhl_la,wire_length_um,252236
