@@ -544,7 +544,7 @@ is listed below.
    * - ``test=malformed``
      - early and late ``chan_tlast`` and bad ``scode``, error records and resynchronization
    * - ``test=backpressure``
-     - random ``dec_tready`` and ``chan_tvalid`` gaps
+     - random ``dec_tready`` and ``chan_tvalid`` gaps, error users among the others, and users piling up in both banks behind a stalled decision port
    * - ``test=feedback``
      - reports and collisions, including reports for the user being searched and set operations
    * - ``test=ring``

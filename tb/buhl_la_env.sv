@@ -805,7 +805,7 @@ module buhl_la_env
   endfunction
 
   // ===========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ===========================================================================
 
   task automatic wait_core(int cycles);
