@@ -89,7 +89,14 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# throughput: steady-state cycles per user at eight lanes, from the workload's FIGURE user_cycles
+# throughput: steady-state cycles per user at twelve lanes, 21,500/12 + 600,
+# from the workload's FIGURE user_cycles
 [[goal]]
 figure = "bench_user_cycles"
-max = 3300
+max = 2392
+
+# outline fixed at RTL freeze: die 171.450 x 137.160 um (1.25:1), 46% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 23510
+max = 23520

@@ -103,12 +103,3 @@ reason = "reserved bits of a feedback report, ignored by the interface's definit
 [power]
 from_ns = "full_from_ns"
 to_ns   = "full_to_ns"
-
-# -----------------------------------------------------------------------------
-# Goals
-# -----------------------------------------------------------------------------
-# The locked throughput goal is stated for eight lanes. The block has twelve,
-# for which the specification allows 21,500/12 + 600 cycles per user.
-[[goal]]
-figure = "bench_user_cycles"
-max    = 2392
