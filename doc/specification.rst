@@ -452,8 +452,17 @@ stitched by location after a first global placement.
 The block is a rectangle 1.25 times as wide as it is tall, sized for a
 starting utilization of 46%. The plan's estimate, 50,000 cells (about
 6,600 um2 with scan flops) and 2,697 um2 of macros, gave a core of about
-20,200 um2, 159 x 127 um. The frozen netlist, with 12 lanes and scan flops,
-gives the outline listed below, which is fixed from RTL freeze on.
+20,200 um2, 159 x 127 um. The outline was fixed at RTL freeze and no longer
+follows the netlist. At the floorplan of the frozen netlist, the cells with
+their scan twins, the taps and the macros take 10,207 um2. The core of whole
+sites (0.054 um) and rows (0.270 um) inside a 1.25:1 die with a 2.16 um
+margin that comes nearest 46% for that area has 3,095 sites and 492 rows:
+
+- core height 492 x 0.270 = 132.840 um, die height 132.840 + 2 x 2.16 = 137.160 um
+- die width 1.25 x 137.160 = 171.450 um, core width 171.450 - 2 x 2.16 = 167.130 um = 3,095 sites
+- utilization 10,207 / (167.130 x 132.840) = 45.97%
+
+The resulting outline is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -461,11 +470,11 @@ gives the outline listed below, which is fixed from RTL freeze on.
    * - Item
      - Value
    * - die
-     - 170.046 x 136.890 um (23,278 um2)
+     - 171.450 x 137.160 um (23,516 um2), 1.25:1
    * - core
-     - 165.726 x 132.570 um (21,970 um2)
+     - 167.130 x 132.840 um (22,202 um2), 3,095 sites by 492 rows
    * - utilization at the floorplan
-     - 46.5% (cells, taps and macros over the core)
+     - 45.97% (cells, taps and macros over the core)
    * - macros
      - 2,697 um2
 

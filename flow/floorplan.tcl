@@ -8,13 +8,20 @@ source flow/scan.tcl
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The core is sized from the synthesized cells, with their scan twins, and the
-# macros at the starting utilization, 1.25 times as wide as it is tall.
-set utilization  0.46
-set aspect       1.25
+# The outline was fixed at RTL freeze and does not follow the netlist: the die
+# is 1.25 times as wide as it is tall, with whole sites and rows in the core
+# and a 2.16 um margin on each side (specification, section Floorplan).
+#   core 3,095 sites x 0.054 um = 167.130 um, 492 rows x 0.270 um = 132.840 um
+#   die  167.130 + 2 x 2.16 = 171.450 um, 132.840 + 2 x 2.16 = 137.160 um
 set core_margin  2.16
 set row_height   0.270
 set site_width   0.054
+set core_sites   3095
+set core_rows    492
+set core_width   [expr {$core_sites * $site_width}]
+set core_height  [expr {$core_rows * $row_height}]
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set die_height   [expr {$core_height + 2 * $core_margin}]
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -32,14 +39,8 @@ foreach inst [$block getInsts] {
 set scan_area [expr {double([scan_area_increase]) / $dbu / $dbu}]
 set cell_area [expr {$cell_area + $scan_area}]
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_target / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_height * $aspect / $site_width)}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-puts [format "outline: cells %.1f um2 (scan %.1f), macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2 (scan %.1f), macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.4f:1)" \
+  $cell_area $scan_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -84,10 +85,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "utilization at the floorplan: %.1f%%" [expr {100 * $placed_area / $core_area}]]
+puts [format "utilization at the floorplan: %.2f%% (%.1f um2 of cells, taps and macros)" [expr {100 * $placed_area / $core_area}] $placed_area]
 
 set record [open $build_dir/floorplan.settings w]
-puts $record [list utilization $utilization aspect $aspect \
+puts $record [list die_width $die_width die_height $die_height \
   macro_halo_x $macro_halo_x macro_halo_y $macro_halo_y bank_channel $bank_channel]
 close $record
 

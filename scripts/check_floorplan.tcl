@@ -86,26 +86,39 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Utilization and outline
 # -----------------------------------------------------------------------------
-# The starting utilization of the specification is 46%; placement repair may
-# add a few points on top.
+# The outline is the one fixed at RTL freeze (specification, section
+# Floorplan): a die of 171.450 x 137.160 um, 1.25:1 within 0.1%, with the
+# core 2.16 um inside it. The starting utilization is 46%; placement repair
+# may add a few points on top.
+set faults {}
+set die [$block getDieArea]
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+if {abs($die_width - 171.450) > 0.0005 || abs($die_height - 137.160) > 0.0005} {
+  lappend faults [format "die %.3f x %.3f um is not 171.450 x 137.160 um" $die_width $die_height]
+}
+if {abs($die_aspect / 1.25 - 1) > 0.001} {
+  lappend faults [format "die aspect %.4f:1 is not 1.25:1 within 0.1%%" $die_aspect]
+}
+foreach side {xMin yMin} {
+  if {abs([um [$core $side]] - [um [$die $side]] - 2.16) > 0.0005} {
+    lappend faults "core edge $side is not 2.16 um inside the die"
+  }
+}
+report outline $faults [format "die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um" \
+  $die_width $die_height $die_aspect [um [$core dx]] [um [$core dy]]]
+
 set faults {}
 set area 0.0
 foreach inst [$block getInsts] {
   set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
 set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {[dict get $settings utilization] != 0.46} {
-  lappend faults "the flow starts at [dict get $settings utilization], not 0.46"
-}
 if {$utilization < 0.44 || $utilization > 0.52} {
   lappend faults [format "placed utilization %.1f%% is not near 46%%" [expr {100 * $utilization}]]
 }
-if {abs($aspect - 1.25) > 0.01} {
-  lappend faults [format "core aspect %.3f is not 1.25" $aspect]
-}
-report utilization $faults [format "%.1f%% placed, core %.2f x %.2f um (%.3f:1)" \
-  [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]] $aspect]
+report utilization $faults [format "%.1f%% placed" [expr {100 * $utilization}]]
 
 # -----------------------------------------------------------------------------
 # Macro keep-outs
