@@ -8,61 +8,137 @@ SYNTH_THREADS := 4
 RTL_LISTED    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES     ?= $(if $(strip $(RTL_LISTED)),$(RTL_LISTED),rtl/buhl_la_pkg.sv $(filter-out rtl/buhl_la_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES     := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl tools/layout_hooks.tcl $(SDC_FILES)
+SDC_HELPER    := /opt/signoff/sdc.tcl
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl tools/layout_hooks.tcl $(SDC_FILES) $(SDC_HELPER) $(FLOW_SDC)
 SIGNOFF_CONFIG ?= signoff/buhl_la.toml
 
-.PHONY: synth floorplan place cts grt route eco gds picture scan_shift scan_shift_fails clock_skew clock_skew_fails signoff equivalence early check_floorplan check_floorplan_fails check_chains_fails flow_ci
+.PHONY: synth floorplan place cts grt route eco gds picture scan_shift scan_shift_fails clock_skew clock_skew_fails signoff equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails flow_ci FORCE
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-# Each stage writes its database last and restarts only from what changed.
+# A stage depends on a stamp beside its outputs instead of the dates of its
+# sources, which every new checkout renews. The stamp holds the stage's
+# command line, FLOW_HOME and the checksums of the scripts, constraints, RTL
+# and upstream stamp that it reads, and is replaced only when that text
+# changes. A change thus reaches every later stage through the chain of
+# stamps, and a failed stage runs again because its stamp stays newer than
+# whatever it left.
+#
+# The key is written while make expands the recipe, so make -n and make -q
+# refresh it too. The folder is made first because $(file) writes before any
+# recipe line runs.
+define newline
+
+
+endef
+
+# $(1) files read, $(2) settings
+refresh_stamp = $(strip $(shell mkdir -p $(@D)) $(file >$@.new,$(2)) \
+  $(shell md5sum $(1) >> $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; } || { rm -f $@.new; false; }) \
+  $(if $(filter 0,$(.SHELLSTATUS)),,$(error $@: an input of the key cannot be read)))
+
+# $(1) command line of the stage
+stage_settings = FLOW_HOME $(FLOW_HOME)$(newline)command $(1)
+
+# Synthesis
+synth_command = $(call synthesize,$(FLOW_BUILD)/synth,$(RTL_FILES))
+
 synth: $(FLOW_BUILD)/synth/synth.v
-$(FLOW_BUILD)/synth/synth.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.stamp
 	@mkdir -p $(@D)
-	$(call synthesize,$(@D),$(RTL_FILES))
+	$(synth_command)
+
+$(FLOW_BUILD)/synth/synth.stamp: FORCE
+	+@$(call refresh_stamp,$(RTL_FILES) $(SDC_FILES) $(SDC_HELPER) tools/synth.tcl,$(call stage_settings,$(synth_command)))
+
+# Floorplan
+floorplan_command = $(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth/synth.v)
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth/synth.v $(LAYOUT_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth/synth.v $(FLOW_BUILD)/floorplan.stamp
 	@rm -f $@ $(FLOW_BUILD)/floorplan.settings
-	$(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$<)
+	$(floorplan_command)
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth/synth.stamp FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $<,$(call stage_settings,$(floorplan_command)))
+
+# Placement
+place_command = $(call layout,flow/place.tcl,$(FLOW_BUILD)/place.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/floorplan.odb)
 
 place: $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/chains.tcl
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.stamp
 	@rm -f $@ $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v $(FLOW_BUILD)/place.settings
-	$(call layout,flow/place.tcl,$(FLOW_BUILD)/place.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+	$(place_command)
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/place.tcl flow/chains.tcl flow/scan.tcl $<,$(call stage_settings,$(place_command)))
+
+# Clock trees
+cts_command = $(call layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/place.odb)
 
 cts: $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
 	@rm -f $@ $(FLOW_BUILD)/cts.def
-	$(call layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+	$(cts_command)
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/cts.tcl $<,$(call stage_settings,$(cts_command)))
+
+# Global routing
+grt_command = $(call layout,flow/grt.tcl,$(FLOW_BUILD)/grt.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/cts.odb)
 
 grt: $(FLOW_BUILD)/grt.odb
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(LAYOUT_COMMON) flow/grt.tcl
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
 	@rm -f $@ $(FLOW_BUILD)/grt.def
-	$(call layout,flow/grt.tcl,$(FLOW_BUILD)/grt.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+	$(grt_command)
+
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/grt.tcl $<,$(call stage_settings,$(grt_command)))
+
+# Detailed routing
+route_command = $(call layout,flow/route.tcl,$(FLOW_BUILD)/route.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/grt.odb)
 
 route: $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(LAYOUT_COMMON) flow/route.tcl
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(FLOW_BUILD)/route.stamp
 	@rm -f $@ $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.spef
-	$(call layout,flow/route.tcl,$(FLOW_BUILD)/route.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$<)
+	$(route_command)
 
-# The ECO stage writes the final DEF, netlist, SPEF and database.
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.stamp FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/route.tcl $<,$(call stage_settings,$(route_command)))
+
+# ECO, which writes the final DEF, netlist, SPEF and database
+eco_command = $(call layout,flow/eco.tcl,$(FLOW_BUILD)/eco.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/route.odb FLOW_SPEF=$(FLOW_BUILD)/route.spef)
+
 eco: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(LAYOUT_COMMON) flow/eco.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.stamp
 	@rm -f $@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
-	$(call layout,flow/eco.tcl,$(FLOW_BUILD)/eco.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$< FLOW_SPEF=$(FLOW_BUILD)/route.spef)
+	$(eco_command)
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/eco.tcl $<,$(call stage_settings,$(eco_command)))
+
+# GDS
+gds_command = klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$(FLOW_BUILD)/final.gds \
+  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
 
 gds: $(FLOW_BUILD)/final.gds
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream.py
-	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ \
-	  > $(FLOW_BUILD)/stream.log 2>&1 || { tail -20 $(FLOW_BUILD)/stream.log; exit 1; }
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/gds.stamp
+	$(gds_command)
+
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/eco.stamp FORCE
+	+@$(call refresh_stamp,flow/stream.py $<,$(call stage_settings,$(gds_command)))
+
+# Picture
+picture_command = $(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.png 900
 
 picture: $(FLOW_BUILD)/final.png
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/final.def $@ 900
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/picture.stamp
+	$(picture_command)
+
+$(FLOW_BUILD)/picture.stamp: $(FLOW_BUILD)/eco.stamp FORCE
+	+@$(call refresh_stamp,scripts/layout_picture.py $<,$(call stage_settings,$(picture_command)))
 
 # -----------------------------------------------------------------------------
 # Scan shift on the final netlist
@@ -112,10 +188,15 @@ clock_skew_fails: $(FLOW_BUILD)/final.odb scripts/clock_skew.tcl
 # -----------------------------------------------------------------------------
 # Checks of the placed design
 # -----------------------------------------------------------------------------
+equivalence_command = $(call equivalence,$(realpath $(FLOW_BUILD))/equivalence,$(FLOW_BUILD)/place.v,$(FLOW_BUILD)/synth/hints,$(RTL_FILES))
+
 equivalence: $(FLOW_BUILD)/equivalence/passed
-$(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/place.odb $(EQUIVALENCE_JOB)
-	$(call equivalence,$(realpath $(FLOW_BUILD))/equivalence,$(FLOW_BUILD)/place.v,$(FLOW_BUILD)/synth/hints,$(RTL_FILES))
+$(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/equivalence.stamp
+	$(equivalence_command)
 	touch $@
+
+$(FLOW_BUILD)/equivalence.stamp: $(FLOW_BUILD)/place.stamp FORCE
+	+@$(call refresh_stamp,$(EQUIVALENCE_JOB) $<,$(call stage_settings,$(equivalence_command)))
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def
@@ -133,6 +214,15 @@ check_floorplan_fails: $(FLOW_BUILD)/place.odb
 	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_floorplan.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/turned.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
 	grep -q '^FAIL macro orientation' $(FLOW_BUILD)/check_bad/check_floorplan.log
 
+# It must reject a copy whose die is 0.54 um wider, off the frozen outline
+# and off 1.25:1.
+check_outline_fails: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	awk '/^DIEAREA/ { $$7 += 540 } { print }' $(FLOW_BUILD)/place.def > $(FLOW_BUILD)/check_bad/wide.def
+	! cmp -s $(FLOW_BUILD)/place.def $(FLOW_BUILD)/check_bad/wide.def
+	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_outline.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/wide.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
+	grep '^FAIL outline' $(FLOW_BUILD)/check_bad/check_outline.log
+
 # The check must also reject a copy in which the head of chain 3 has lost
 # its link to scan_in[3].
 check_chains_fails: $(FLOW_BUILD)/place.odb
@@ -144,7 +234,7 @@ check_chains_fails: $(FLOW_BUILD)/place.odb
 	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_chains.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/cut.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
 	grep '^FAIL scan chains' $(FLOW_BUILD)/check_bad/check_chains.log
 
-flow_ci: place equivalence early check_floorplan check_floorplan_fails check_chains_fails
+flow_ci: place equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails
 
 # -----------------------------------------------------------------------------
 # Sign-off

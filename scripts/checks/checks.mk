@@ -176,19 +176,25 @@ define power_window
 	  > $(POWER_DIR)/$(1).log 2>&1
 endef
 
-# The activity is kept while the netlist's checksum stays the same, so that a
-# netlist of another path or an older date never reuses it.
-$(POWER_DIR)/netlist.sum: FORCE
-	@mkdir -p $(@D)
-	@test -s $(CHECK_NETLIST) || { echo "FAIL idle_power: no netlist $(CHECK_NETLIST)"; exit 1; }
-	@md5sum $(CHECK_NETLIST) | cmp -s - $@ || md5sum $(CHECK_NETLIST) > $@
+# The activity is kept while its key stays the same: the netlist by path and
+# checksum, the cell models, testbench and window harness by checksum, and
+# the simulator's command lines. The key is refreshed as the flow's stamps are.
+power_workload = $(call check_simulate,buhl_la_tb,1,$(POWER_FILES) $(POWER_ARGS))
+power_settings = FLOW_HOME $(FLOW_HOME)$(newline)workload $(power_workload)$(newline)window $(strip $(call power_window,WINDOW,FROM,TO))
 
-$(POWER_DIR)/windows.txt: $(POWER_DIR)/netlist.sum $(CHECK_CELLS) $(CHECK_BENCH) $(CHECK_MODELS) scripts/checks/power_window.sv
+.PHONY: power_netlist
+power_netlist:
+	+@test -s $(CHECK_NETLIST) || { echo "FAIL idle_power: no netlist $(CHECK_NETLIST)"; exit 1; }
+
+$(POWER_DIR)/activity.stamp: power_netlist $(CHECK_CELLS) FORCE
+	+@$(call refresh_stamp,$(CHECK_NETLIST) $(CHECK_CELLS) $(CHECK_BENCH) $(CHECK_MODELS) scripts/checks/power_window.sv,$(power_settings))
+
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/activity.stamp
 	@$(call require_parasitics,idle_power)
 	@mkdir -p $(@D)
 	@rm -f $@ $@.part
 	@echo "workload on $(CHECK_NETLIST): $(POWER_ARGS)"
-	@$(call check_simulate,buhl_la_tb,1,$(POWER_FILES) $(POWER_ARGS)) > $(POWER_DIR)/workload.log 2>&1 || \
+	@$(power_workload) > $(POWER_DIR)/workload.log 2>&1 || \
 	  { tail -5 $(POWER_DIR)/workload.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || { echo "FAIL idle_power: the workload fails on $(CHECK_NETLIST)"; exit 1; }
 	@for figure in full_from_ns full_to_ns idle_from_ns idle_to_ns; do \
