@@ -10,31 +10,7 @@ set ring_chain   7
 set band_height  2.16
 set port_buffer  BUFx2_ASAP7_75t_R
 
-# The clock port behind a pin, through clock gates, buffers and inverters.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return ""
-}
+source flow/scan.tcl
 
 # Bands of rows, walked alternately east and west, from south to north.
 proc serpentine {flops} {

@@ -11,6 +11,7 @@ foreach macro {fakeram7_128x64 fakeregfile_64x64 fakeram7_64x21} {
   read_lef $platform_dir/lef/$macro.lef
 }
 read_def $::env(CHECK_DEF)
+source flow/scan.tcl
 
 set settings {}
 foreach file $::env(CHECK_SETTINGS) {
@@ -236,7 +237,6 @@ report "pin sides" $faults "$count signal pins on their edges, clk and rst_n at 
 # Scan flops
 # -----------------------------------------------------------------------------
 # Synchronizer stages stay plain, so that no chain ends on one.
-set synchronizer_patterns {*_sync.stage* u_core_reset.stage* u_ring_reset.stage*}
 set scan_enable [$block findNet scan_en]
 set faults {}
 set scan_flops {}
@@ -252,7 +252,7 @@ foreach cell $cells {
     }
   } elseif {[string match DFF* $master]} {
     set synchronizer 0
-    foreach pattern $synchronizer_patterns {
+    foreach pattern $scan_exempt_patterns {
       if {[string match $pattern $name]} {
         set synchronizer 1
       }
@@ -302,31 +302,6 @@ proc scan_source {net} {
     set net [[$driver findITerm A] getNet]
   }
   list $net $inversions
-}
-
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return ""
 }
 
 # successors by the net that feeds their SI pin
@@ -384,7 +359,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend faults "chain $index mixes or loses clock domains ([join $clocks {, }])"
   }
   foreach flop $flops {
-    foreach pattern $synchronizer_patterns {
+    foreach pattern $scan_exempt_patterns {
       if {[string match $pattern [$flop getName]]} {
         lappend faults "synchronizer stage [$flop getName] is on chain $index"
       }
