@@ -6,95 +6,322 @@
 import os
 import re
 import sys
+import time
+
+import numpy as np
 
 import klayout.db as db
 import klayout.lay as lay
 
+# -----------------------------------------------------------------------------
+# Units
+# -----------------------------------------------------------------------------
+UNITS = [
+    # legend                       colour     instance prefixes
+    ("front end",                  "#1f77b4", ("u_front.", "u_gate_front.")),
+    ("SINR unit",                  "#17becf", ("u_front.u_sinr.",)),
+    ("SINR banks, crossbar",       "#8c564b", ("u_search.u_banks.", "u_search.u_crossbar.")),
+    ("lanes",                      "#2ca02c", ("u_search.g_lane[",)),
+    ("tree, accumulators",         "#bcbd22", ("u_search.u_tree.",)),
+    ("search",                     "#ff7f0e", ("u_search.", "u_gate_search.")),
+    ("rating, record queue",       "#e377c2", ("u_search.u_psum1.", "u_search.u_psum2.", "u_search.u_rating.",
+                                               "u_search.u_queue.", "u_gate_rating.")),
+    ("offsets",                    "#393b79", ("u_offsets.", "u_gate_feedback.")),
+    ("ring station, staged table", "#d62728", ("u_station.", "u_staged.", "u_commit_ring.", "u_ring_reset.")),
+    ("active table, commit",       "#9467bd", ("u_active.", "u_commit_core.", "u_gate_table.", "u_core_reset.")),
+]
+MACRO_COLOUR      = "#404040"
+UNASSIGNED_COLOUR = "#a0a0a0"
+UNASSIGNED_LIMIT  = 0.05
+MAX_ROUNDS        = 50
+SCAN_PINS         = {"SI", "SE"}
+SKIPPED_MASTERS   = ("TAPCELL", "FILLER", "DECAP")
+MACRO_MASTERS     = ("fakeram", "fakeregfile")
+
+prefixes = sorted(((prefix, index) for index, (_, _, group) in enumerate(UNITS) for prefix in group),
+                  key=lambda item: -len(item[0]))
+
+
+def fail(message):
+    sys.exit(f"layout_picture: {message}")
+
+
+def unit_of(name):
+    for prefix, index in prefixes:
+        if name.startswith(prefix):
+            return index
+    return -1
+
+
+if len(sys.argv) not in (3, 4):
+    fail(__doc__)
 def_path, png_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+start = time.monotonic()
 
-# master sizes
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+# -----------------------------------------------------------------------------
+# Master sizes
+# -----------------------------------------------------------------------------
+if "FLOW_HOME" not in os.environ:
+    fail("FLOW_HOME is not set, so the ASAP7 LEF files cannot be found")
+lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 sizes = {}
-for name in os.listdir(platform):
-    if not name.endswith(".lef"):
+for file_name in sorted(os.listdir(lef_dir)):
+    if not file_name.endswith(".lef"):
         continue
-    master = None
-    for line in open(os.path.join(platform, name)):
-        found = re.match(r"\s*MACRO\s+(\S+)", line)
-        if found:
-            master = found.group(1)
-        found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-        if found and master:
-            sizes[master] = (float(found.group(1)), float(found.group(2)))
+    with open(os.path.join(lef_dir, file_name)) as lef:
+        lef_text = lef.read()
+    for master, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", lef_text, re.M | re.S):
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+        if size:
+            sizes[master] = (float(size.group(1)), float(size.group(2)))
 
-# groups and colours
-groups = [
-    ("macro", None, "#303030"),
-    ("front", "u_front.", "#4c72b0"),
-    ("search", "u_search.", "#dd8452"),
-    ("offsets", "u_offsets.", "#55a868"),
-    ("ring", ("u_station.", "u_staged.", "u_commit_ring."), "#c44e52"),
-    ("table", ("u_active.", "u_commit_core."), "#8172b3"),
-    ("other", "", "#b0b0b0"),
-]
+# -----------------------------------------------------------------------------
+# Read the DEF
+# -----------------------------------------------------------------------------
+try:
+    with open(def_path) as def_file:
+        text = def_file.read()
+except OSError as error:
+    fail(f"cannot read {def_path}: {error.strerror}")
+
+
+def section(keyword):
+    found = re.search(rf"^\s*{keyword}\s+\d+\s*;(.*?)^\s*END\s+{keyword}\b", text, re.M | re.S)
+    if not found:
+        fail(f"{def_path} has no {keyword} section")
+    return found.group(1)
+
+
+units_found = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+die_found = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+if not units_found or not die_found:
+    fail(f"{def_path} has no UNITS or DIEAREA line")
+dbu = int(units_found.group(1))
+die = db.DBox(*(int(value) / dbu for value in die_found.groups()))
+
+# components
+names, masters, boxes, macros = [], [], [], []
+index_of = {}
+unknown = set()
+placement = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section("COMPONENTS"), re.M):
+    instance, master, rest = found.groups()
+    if master.startswith(SKIPPED_MASTERS):
+        continue
+    if master not in sizes:
+        unknown.add(master)
+        continue
+    where = placement.search(rest)
+    if not where:
+        fail(f"{instance} is not placed")
+    cell_width, cell_height = sizes[master]
+    if where.group(3) in ("E", "W", "FE", "FW"):
+        cell_width, cell_height = cell_height, cell_width
+    left, bottom = int(where.group(1)) / dbu, int(where.group(2)) / dbu
+    box = db.DBox(left, bottom, left + cell_width, bottom + cell_height)
+    index_of[instance] = len(names)
+    names.append(instance.replace("\\", "").replace("/", "."))
+    masters.append(master)
+    boxes.append(box)
+    macros.append(master.startswith(MACRO_MASTERS))
+if unknown:
+    fail(f"no LEF size for {', '.join(sorted(unknown))}")
+if not names:
+    fail(f"{def_path} places no standard cells")
+
+# nets, as pin lists of cells
+pin_cells, pin_nets, pin_scan = [], [], []
+net_count = 0
+for chunk in re.split(r"\n\s*-\s", section("NETS"))[1:]:
+    head = chunk.split("+", 1)[0].split(";", 1)[0]
+    members = [(index_of[instance], pin in SCAN_PINS)
+               for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if instance in index_of]
+    if len(members) < 2:
+        continue
+    for cell, scan in members:
+        pin_cells.append(cell)
+        pin_nets.append(net_count)
+        pin_scan.append(scan)
+    net_count += 1
+if net_count == 0:
+    fail(f"{def_path} connects no cells")
+
+# -----------------------------------------------------------------------------
+# Units from names
+# -----------------------------------------------------------------------------
+cell_count = len(names)
+group_count = len(UNITS)
+seed = np.array([unit_of(name) for name in names])
+fixed = seed >= 0
+area = np.array([box.area() for box in boxes])
+is_macro = np.array(macros)
+
+# -----------------------------------------------------------------------------
+# Units from nets
+# -----------------------------------------------------------------------------
+def spread(label, cells, nets):
+    degree = np.bincount(nets, minlength=net_count)
+    keep = degree[nets] > 1
+    cells, nets = cells[keep], nets[keep]
+    weight = 1.0 / (degree[nets] - 1)
+    for rounds in range(1, MAX_ROUNDS + 1):
+        pin_label = label[cells]
+        labelled = pin_label >= 0
+        net_votes = np.bincount(nets[labelled] * group_count + pin_label[labelled],
+                                weights=weight[labelled], minlength=net_count * group_count)
+        cell_votes = np.zeros((cell_count, group_count))
+        np.add.at(cell_votes, cells, net_votes.reshape(net_count, group_count)[nets])
+        reached = (label < 0) & (cell_votes.max(axis=1) > 0)
+        if not reached.any():
+            return rounds - 1
+        label[reached] = cell_votes[reached].argmax(axis=1)
+    return MAX_ROUNDS
+
+
+# An unnamed cell takes the unit that most of its net neighbours carry, and
+# each net counts as one vote shared among its other pins, so that a wide
+# broadcast net does not outvote the local fan-in of a gate. Scan pins join
+# only in a second pass (scan enable tree, hold buffers of the chains),
+# because the chains are stitched by location and cross units.
+pin_cells = np.array(pin_cells)
+pin_nets = np.array(pin_nets)
+pin_scan = np.array(pin_scan)
+label = seed.copy()
+rounds = spread(label, pin_cells[~pin_scan], pin_nets[~pin_scan])
+rounds += spread(label, pin_cells, pin_nets)
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+standard = ~is_macro
+standard_area = area[standard].sum()
+print(f"layout_picture: {standard.sum()} cells, {rounds} rounds over the nets")
+print(f"  {'unit':28s} {'named':>7s} {'by nets':>8s} {'area':>7s}")
+missing = []
+for index, (legend, _, _) in enumerate(UNITS + [("no unit", None, None)]):
+    number = index if index < group_count else -1
+    members = standard & (label == number)
+    named = (members & fixed).sum()
+    share = area[members].sum() / standard_area
+    print(f"  {legend:28s} {named:7d} {(members & ~fixed).sum():8d} {100 * share:6.1f}%")
+    if index < group_count and named == 0:
+        missing.append(legend)
+unassigned = area[standard & (label < 0)].sum() / standard_area
+if unassigned > UNASSIGNED_LIMIT:
+    fail(f"{100 * unassigned:.1f}% of the standard-cell area has no unit, "
+         f"over the {100 * UNASSIGNED_LIMIT:.0f}% limit")
+
+# A unit without a single named cell means its prefixes no longer match the
+# netlist, and its area would silently go to the neighbouring units.
+if missing:
+    fail(f"no cell is named for {', '.join(missing)}")
+
+# -----------------------------------------------------------------------------
+# Layout of the picture
+# -----------------------------------------------------------------------------
+# Texts are drawn in the bitmap font of the viewer, about 9 x 13 pixels a
+# character at any zoom, so their room is reckoned in pixels. The viewer
+# also marks each text origin in the frame colour of its layer, which is
+# white here, so origins are kept on white ground.
+margin = 2.0
+scale = (die.width() + 2 * margin) / width
+character = 9 * scale
+line_height = 13 * scale
 
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("buhl_la")
-layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(groups)}
-die_layer = layout.layer(100, 0)
+styles = [(legend, colour) for legend, colour, _ in UNITS]
+styles += [("no unit", UNASSIGNED_COLOUR), ("SRAM macro", MACRO_COLOUR)]
+style_layers = [layout.layer(number + 1, 0) for number in range(len(styles))]
+outline_layer = layout.layer(100, 0)
+plate_layer = layout.layer(101, 0)
+text_layer = layout.layer(102, 0)
+top.shapes(outline_layer).insert(die)
 
-text = open(def_path).read()
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
-x0, y0, x1, y1 = (int(value) / units for value in die.groups())
-top.shapes(die_layer).insert(db.DBox(x0, y0, x1, y1))
 
-section = text.split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
-pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
-for entry in section.split(";"):
-    found = pattern.search(entry)
-    if not found:
-        continue
-    instance, master, x, y, orient = found.groups()
-    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
-        continue
-    w, h = sizes[master]
-    if orient in ("E", "W", "FE", "FW"):
-        w, h = h, w
-    name = instance.replace("\\", "")
-    group = "other"
-    if master.startswith(("fakeram", "fakeregfile")):
-        group = "macro"
+def put_text(line, x, y, centred=True):
+    shape = db.DText(line, db.DTrans(db.DVector(x, y)))
+    shape.halign = db.HAlign.HAlignCenter if centred else db.HAlign.HAlignLeft
+    shape.valign = db.VAlign.VAlignCenter
+    top.shapes(text_layer).insert(shape)
+
+
+# cells
+for number in np.nonzero(~is_macro)[0]:
+    style = label[number] if label[number] >= 0 else group_count
+    top.shapes(style_layers[style]).insert(boxes[number])
+
+# macros, named on a plate inside or beside them
+for number in np.nonzero(is_macro)[0]:
+    box = boxes[number]
+    top.shapes(style_layers[-1]).insert(box)
+    parts = [part for part in names[number].split(".") if part not in ("u_macro", "u_ram")]
+    index = re.search(r"\[(\d+)\]", parts[-1])
+    if index and len(parts) > 1:
+        caption = f"{re.sub(r'^[ug]_', '', parts[-2])} {index.group(1)}"
     else:
-        for label, prefix, _ in groups[1:-1]:
-            if name.startswith(prefix):
-                group = label
-                break
-    left, bottom = int(x) / units, int(y) / units
-    top.shapes(layers[group]).insert(db.DBox(left, bottom, left + w, bottom + h))
+        caption = re.sub(r"^[ug]_", "", parts[-1])
+    size = re.search(r"\d+x\d+", masters[number])
+    lines = [caption, size.group(0) if size else masters[number]]
+    text_width = max(len(line) for line in lines) * character + 10 * scale
+    text_height = len(lines) * line_height + 4 * scale
+    centre = box.center()
+    if text_width + 4 * scale > box.width() or text_height + 4 * scale > box.height():
+        if box.left - die.left > die.right - box.right:
+            centre = db.DPoint(box.left - 2 * scale - text_width / 2, centre.y)
+        else:
+            centre = db.DPoint(box.right + 2 * scale + text_width / 2, centre.y)
+    top.shapes(plate_layer).insert(db.DBox(centre.x - text_width / 2, centre.y - text_height / 2,
+                                           centre.x + text_width / 2, centre.y + text_height / 2))
+    for row, line in enumerate(lines):
+        put_text(line, centre.x + scale, centre.y + (len(lines) / 2 - row - 0.5) * line_height)
 
-# view
+# legend, three columns below the die
+columns = 3
+row_pitch = 18 * scale
+column_pitch = (die.width() + 2 * margin) / columns
+legend_top = die.bottom - margin
+for number, (legend, _) in enumerate(styles):
+    x = die.left - margin + 8 * scale + (number % columns) * column_pitch
+    y = legend_top - (number // columns + 0.5) * row_pitch
+    top.shapes(style_layers[number]).insert(db.DBox(x, y - 5 * scale, x + 14 * scale, y + 5 * scale))
+    put_text(legend, x + 18 * scale, y, centred=False)
+rows = -(-len(styles) // columns)
+view_box = db.DBox(die.left - margin, legend_top - rows * row_pitch - 4 * scale,
+                   die.right + margin, die.top + margin)
+
+# -----------------------------------------------------------------------------
+# Render
+# -----------------------------------------------------------------------------
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.select_cell(view.cellview(index).layout().cell_by_name("buhl_la"), index)
-for number, (name, _, colour) in enumerate(groups):
-    props = lay.LayerPropertiesNode()
-    props.source = f"{number + 1}/0@1"
-    props.fill_color = int(colour[1:], 16)
-    props.frame_color = int(colour[1:], 16)
-    props.dither_pattern = 0
-    view.insert_layer(view.end_layers(), props)
-props = lay.LayerPropertiesNode()
-props.source = "100/0@1"
-props.frame_color = 0x000000
-props.dither_pattern = 1
-view.insert_layer(view.end_layers(), props)
+view.set_config("default-font-size", "1")
+view.set_config("text-color", "#000000")
+cell_view = view.create_layout(True)
+view.cellview(cell_view).layout().assign(layout)
+view.select_cell(view.cellview(cell_view).layout().cell_by_name("buhl_la"), cell_view)
+
+
+def add_layer(number, fill, frame, dither):
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.fill_color = int(fill[1:], 16)
+    properties.frame_color = int(frame[1:], 16)
+    properties.dither_pattern = dither
+    view.insert_layer(view.end_layers(), properties)
+
+
+# layers listed last are drawn on top
+for number, (_, colour) in enumerate(styles):
+    add_layer(number + 1, colour, colour, 0)
+add_layer(100, "#000000", "#000000", 1)
+add_layer(101, "#ffffff", "#000000", 0)
+add_layer(102, "#ffffff", "#ffffff", 1)
 view.max_hier()
-view.zoom_fit()
-view.save_image(png_path, width, int(width * (y1 - y0) / (x1 - x0)))
-print(f"wrote {png_path}")
+view.zoom_box(view_box)
+height = round(width * view_box.height() / view_box.width())
+view.save_image(png_path, width, height)
+print(f"layout_picture: wrote {png_path} ({width} x {height}) in {time.monotonic() - start:.1f} s")
