@@ -491,7 +491,7 @@ The regions follow the data flow from west to east, as listed below.
    * - 0 to 48 um
      - ingest by the west pins, MACs, SINR unit
    * - 48 to 103 um
-     - SINR banks as two facing columns of three macros: bank 0 mirrored (pins east) at the west, bank 1 unmirrored (pins west) at the east, each column centred on the core's height. The channel of about 21 um between them holds the plane read flops, the write registers and the crossbar
+     - SINR banks as two facing columns of three macros: bank 0 mirrored (pins east) at the west, bank 1 unmirrored (pins west) at the east, each column centred on the core's height. The 15.12 um channel between them holds the plane read flops, with the pin-side halos (1.50 um) and hold-buffer room (2.16 um) of both columns. The crossbar registers sit at its south mouth towards the lanes
    * - 103 to 140 um
      - lanes in two columns either side of the tree, broadcast registers for ``c'`` beside them, accumulators and search control at the tree's root
    * - 140 to 159 um

@@ -16,7 +16,7 @@ set core_x1        [expr {$core_margin + $core_width}]
 set macro_halo_x     1.50
 set macro_halo_y     1.08
 set hold_room        2.16
-set bank_channel     21.06
+set bank_channel     15.12
 set stack_gap        4.32
 
 proc macros_of {master_name} {
@@ -67,9 +67,14 @@ proc place_fixed {name x y orientation} {
 # SINR banks
 # -----------------------------------------------------------------------------
 # Two columns of three facing across the channel that holds the plane read
-# flops, write registers and crossbar: bank 0 mirrored with its pins east,
-# bank 1 unmirrored with its pins west, both centred on the core's height.
-set bank_centre [expr {$core_x0 + 75.5 * $scale}]
+# flops: bank 0 mirrored with its pins east, bank 1 unmirrored with its pins
+# west, both centred on the core's height. The channel is sized for the read
+# flops at about the core's density beside the halos and hold room of both
+# pin edges. Bank 0 keeps the plan's place, so the lanes east of bank 1 get
+# what the channel gives up. Bank 0's pin edge stays where the plan's 21.06 um
+# channel put it: a shift of half a micron moved the worst lane-to-tree path
+# by 13 ps.
+set bank0_east [expr {$core_x0 + 75.5 * $scale - 10.53}]
 lassign [master_size fakeram7_128x64] ram_width ram_height
 set column_height [expr {3 * $ram_height + 2 * $stack_gap}]
 set column_y0 [expr {$core_y0 + ($core_height - $column_height) / 2}]
@@ -83,9 +88,9 @@ foreach name [macros_of fakeram7_128x64] {
   set row  [expr {$index % 3}]
   set y [expr {$column_y0 + (2 - $row) * ($ram_height + $stack_gap)}]
   if {$bank == 0} {
-    place_fixed $name [expr {$bank_centre - $bank_channel / 2 - $ram_width}] $y MY
+    place_fixed $name [expr {$bank0_east - $ram_width}] $y MY
   } else {
-    place_fixed $name [expr {$bank_centre + $bank_channel / 2}] $y R0
+    place_fixed $name [expr {$bank0_east + $bank_channel}] $y R0
   }
 }
 

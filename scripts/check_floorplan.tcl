@@ -188,7 +188,7 @@ if {[llength $west] != 3 || [llength $east] != 3} {
     }
   }
   set channel [um [expr {$east_edge - $west_edge}]]
-  if {abs($channel - [dict get $settings bank_channel]) > 0.5 || $channel < 18.0 || $channel > 24.0} {
+  if {abs($channel - [dict get $settings bank_channel]) > 0.5 || $channel < 14.0 || $channel > 17.0} {
     lappend faults [format "channel between the banks is %.2f um" $channel]
   }
 }
