@@ -75,7 +75,10 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 repair_limits -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+# Hold is padded to 16 ps here and the margin steps down to 12 ps at the ECO,
+# so that the block keeps about 12 ps at FF for the top level's flat timing,
+# which reads hold inside a block a few picoseconds worse.
+repair_timing -hold -hold_margin 16
 detailed_placement
 check_placement -verbose
 require_legal_macros

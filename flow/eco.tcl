@@ -40,7 +40,7 @@ remove_fillers
 global_route -start_incremental
 repair_limits -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
