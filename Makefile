@@ -10,6 +10,7 @@ all: place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/proofs.mk
 include tests/bench.mk
 include flow/flow.mk
 include scripts/checks/checks.mk

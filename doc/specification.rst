@@ -563,6 +563,42 @@ is listed below.
    * - ``test=workload``
      - back-to-back worst-case users, then idle with both clocks running; prints ``FIGURE user_cycles N`` and the power windows
 
+The testbench sees the block at its ports only, and it also runs on
+netlists. Some mutants drawn by the sign-off mutant check change no port
+value, so no bench run can fail on them. They are listed below with the test
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no bench run fails
+     - Test
+   * - SINR read register loads every search cycle (``read_done[m]`` stuck at 1)
+     - The extra loads take the word that a bank write returns, and the crossbar reads a register only in the cycle after its read.
+     - ``make clock_watch``
+   * - macro clock gate always open (``ce`` stuck at 1 in ``ce | rst``)
+     - A macro clocked with its enable low neither reads nor writes.
+     - ``make clock_watch``
+   * - branch clock enable stuck on (``search_wake``, front end ``busy``)
+     - A running branch clock loads nothing that an output reads while the branch has no work.
+     - ``make clock_watch``
+   * - rating ``read_index[1]`` inverted outside CHOOSE
+     - CHOOSE clears the index before every READ, and the index is not read outside READ.
+     - ``make mutant_proofs``
+
+``make clock_watch`` runs the workload in a wrapper of the testbench that
+looks inside the RTL. It fails when a gated branch clock or the bank write
+clock pulses in the idle window, when a macro clock pulses while the macro's
+enable is low outside reset, or when a SINR read register changes without a
+read of its macro. ``make clock_watch_fails`` requires each mutant in
+``tests/mutants/`` to pass the bench and fail this test. ``make
+mutant_proofs`` proves the rating mutant equal to ``buhl_la_rating`` at
+every output from a start of zeros, and ``make mutant_proofs_fails``
+requires a counterexample for a rating mutant that changes the record. The
+sign-off mutant score is unchanged by these tests (28 of 30 and 19 of 20),
+because sign-off counts only the bench.
+
 The block has 12 lanes, so every bench run exercises the tree's split of a
 cycle that straddles two subchannels. A short test of the project's own
 (``make lanes``) runs the workload at 4 and 8 lanes against 21,500/L + 600

@@ -85,6 +85,10 @@ module buhl_la_env
   real    core_lead_ns = 0.1;
   bit     finished = 1'b0;
 
+  // idle window of the workload, zero until each bound is known
+  real    idle_from_ns = 0.0;
+  real    idle_to_ns = 0.0;
+
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
 
   function automatic int unsigned random_word();
@@ -1624,12 +1628,14 @@ module buhl_la_env
     span = record_cycles[count - 1] - record_cycles[2];
     user_cycles = int'((span + count - 4) / (count - 3));
     idle_from = $realtime + 500 * period_ns;
+    idle_from_ns = idle_from;
     wait_core(3500);
     $display("FIGURE user_cycles %0d", user_cycles);
     $display("FIGURE full_from_ns %.1f", record_times[1]);
     $display("FIGURE full_to_ns %.1f", last_beat_time);
     $display("FIGURE idle_from_ns %.1f", idle_from);
     $display("FIGURE idle_to_ns %.1f", $realtime);
+    idle_to_ns = $realtime;
     if (lanes > 0) begin
       limit = 21500 / lanes + 600;
       if (user_cycles > limit) fail($sformatf("%0d cycles per user at %0d lanes, limit %0d", user_cycles, lanes, limit));

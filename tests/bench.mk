@@ -70,3 +70,108 @@ $(BENCH_DIR)/lanes%/bench: $(DESIGN_FILES) $(LANES_FILES) design.json
 	$(BENCH_VERILATOR) --top-module buhl_la_lanes_tb -GLANES=$* --Mdir $(BENCH_DIR)/lanes$*/obj -o ../bench \
 	  $(DESIGN_FILES) $(BENCH_CELLS) $(LANES_FILES) > $(BENCH_DIR)/lanes$*/build.log 2>&1 || \
 	  { grep -m 5 '%Error' $(BENCH_DIR)/lanes$*/build.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Mutants that the bench cannot see at the ports
+# -----------------------------------------------------------------------------
+# $(1) folder that receives a copy of rtl/, $(2) patch
+define patched_rtl
+	rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/rtl
+	patch -s -p1 -d $(1) < $(2)
+endef
+
+# -----------------------------------------------------------------------------
+# clock_watch: gated clocks and SINR read registers in the workload run
+# -----------------------------------------------------------------------------
+# The power-only mutants change no port, so a wrapper of the bench looks inside
+# the RTL. Each mutant in WATCH_MUTANTS passes the bench and must fail here.
+WATCH_DIR     := $(BUILD)/clock_watch
+WATCH_FILES   := $(BENCH_FILES) tests/mutants/clock_watch_tb.sv
+WATCH_RUN     := $(shell python3 -c 'import json; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] if "test=workload" in run))')
+WATCH_MUTANTS := sinr_read_register sinr_macro_gate search_branch_gate front_branch_gate
+
+.PHONY: clock_watch clock_watch_fails
+
+# $(1) folder, $(2) design files
+define watch_build
+	@mkdir -p $(1)
+	$(BENCH_VERILATOR) --top-module clock_watch_tb --Mdir $(1)/obj -o ../watch \
+	  $(2) $(BENCH_CELLS) $(WATCH_FILES) > $(1)/build.log 2>&1 || \
+	  { grep -m 5 '%Error' $(1)/build.log; exit 1; }
+endef
+
+# $(1) folder
+watch_run = $(1)/watch $(WATCH_RUN) +period_ns=$(BENCH_PERIOD) > $(1)/run.log 2>&1
+
+$(WATCH_DIR)/watch: $(DESIGN_FILES) $(WATCH_FILES) design.json
+	$(call watch_build,$(WATCH_DIR),$(DESIGN_FILES))
+
+clock_watch: $(WATCH_DIR)/watch
+	@$(call watch_run,$(WATCH_DIR)); \
+	  grep -e '^ERROR' -e '^idle window' -e '^CLOCKS' -e '^BENCH' $(WATCH_DIR)/run.log; \
+	  grep -q '^BENCH PASS' $(WATCH_DIR)/run.log && grep -q '^CLOCKS PASS' $(WATCH_DIR)/run.log
+
+define watch_mutant
+$(WATCH_DIR)/$(1)/watch: tests/mutants/$(1).patch $(DESIGN_FILES) $(WATCH_FILES) design.json
+	$$(call patched_rtl,$(WATCH_DIR)/$(1),tests/mutants/$(1).patch)
+	$$(call watch_build,$(WATCH_DIR)/$(1),$$(patsubst rtl/%,$(WATCH_DIR)/$(1)/rtl/%,$$(DESIGN_FILES)))
+endef
+
+$(foreach mutant,$(WATCH_MUTANTS),$(eval $(call watch_mutant,$(mutant))))
+
+clock_watch_fails: $(foreach mutant,$(WATCH_MUTANTS),$(WATCH_DIR)/$(mutant)/watch)
+	@failed=0; \
+	for mutant in $(WATCH_MUTANTS); do \
+	  $(call watch_run,$(WATCH_DIR)/$$mutant); \
+	  bench=$$(grep -m 1 -e '^BENCH' $(WATCH_DIR)/$$mutant/run.log); \
+	  watch=$$(grep -m 1 -e '^CLOCKS' $(WATCH_DIR)/$$mutant/run.log); \
+	  printf '%-20s %-11s %s: %s\n' "$$mutant" "$$bench" "$$watch" "$$(grep -m 1 '^ERROR' $(WATCH_DIR)/$$mutant/run.log)"; \
+	  [ "$$bench" = "BENCH PASS" ] && case "$$watch" in "CLOCKS FAIL"*) ;; *) failed=1 ;; esac || failed=1; \
+	done; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
+# mutant_proofs: a survivor proved to change no output
+# -----------------------------------------------------------------------------
+# Each entry names a patch in tests/mutants/ and the module that it changes.
+# The module and its mutant are proved alike at every output, from a start of
+# zeros, by property directed reachability on a miter. The equivalence checker
+# of the flow leaves such a mutant undecided, because no relation between the
+# two sets of registers holds in every state, so the open prover stands in.
+# Only a proof passes, so a time limit or a crash fails. PROOF_UNEQUAL must end
+# in a counterexample.
+PROOF_DIR     := $(BUILD)/mutant_proofs
+PROOF_SECONDS := 300
+PROOF_EQUAL   := rating_read_index:buhl_la_rating
+PROOF_UNEQUAL := rating_read_start:buhl_la_rating
+
+.PHONY: mutant_proofs mutant_proofs_fails
+
+# $(1) patch, $(2) module
+define mutant_proof
+	$(call patched_rtl,$(PROOF_DIR)/$(1),tests/mutants/$(1).patch)
+	@$(call module_reference,$(PROOF_DIR)/$(1)/design.v,$(2),rtl/buhl_la_pkg.sv rtl/$(2).sv)
+	@$(call module_reference,$(PROOF_DIR)/$(1)/mutant.v,$(2),$(PROOF_DIR)/$(1)/rtl/buhl_la_pkg.sv $(PROOF_DIR)/$(1)/rtl/$(2).sv)
+	cd $(PROOF_DIR)/$(1) && yosys -q -l miter.log -s $(ROOT)/tests/mutants/miter.ys > miter.out 2>&1 \
+	  || { tail -5 miter.out; exit 1; }
+	cd $(PROOF_DIR)/$(1) && { timeout $(PROOF_SECONDS) yosys-abc \
+	  -c 'read_aiger miter.aig; strash; scorr; pdr -T $(PROOF_SECONDS); print_status' > proof.log 2>&1; \
+	  echo "exit $$?" >> proof.log; }
+	@printf '%-20s %s\n' $(1) "$$(grep -h -m 1 -e '^Property' -e 'was asserted' $(PROOF_DIR)/$(1)/proof.log || echo 'no verdict')"
+endef
+
+proof_name   = $(word 1,$(subst :, ,$(1)))
+proof_module = $(word 2,$(subst :, ,$(1)))
+
+mutant_proofs:
+	$(foreach entry,$(PROOF_EQUAL),$(call mutant_proof,$(call proof_name,$(entry)),$(call proof_module,$(entry))))
+	@for entry in $(PROOF_EQUAL); do \
+	  grep -q '^Property proved' $(PROOF_DIR)/$${entry%%:*}/proof.log && \
+	    grep -q '^exit 0' $(PROOF_DIR)/$${entry%%:*}/proof.log || exit 1; \
+	done
+
+mutant_proofs_fails:
+	$(foreach entry,$(PROOF_UNEQUAL),$(call mutant_proof,$(call proof_name,$(entry)),$(call proof_module,$(entry))))
+	@for entry in $(PROOF_UNEQUAL); do \
+	  grep -q 'was asserted in frame' $(PROOF_DIR)/$${entry%%:*}/proof.log || exit 1; \
+	done

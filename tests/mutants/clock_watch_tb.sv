@@ -1,0 +1,122 @@
+// =============================================================================
+// clock_watch_tb.sv : gated clocks and SINR read registers, white box
+// =============================================================================
+`timescale 1ns/1ps
+
+module clock_watch_tb;
+
+  buhl_la_tb bench ();
+
+  int failures = 0;
+  bit armed = 1'b0;
+
+  function automatic void violation(string text);
+    failures++;
+    if (failures <= 12) $display("ERROR %.3f ns: %s", $realtime, text);
+  endfunction
+
+  // ===========================================================================
+  // Branch clocks in the idle window
+  // ===========================================================================
+  localparam int BRANCHES = 6;
+
+  string             branch_name [BRANCHES] = '{"front", "search", "rating", "feedback", "table", "bank write"};
+  logic [BRANCHES-1:0] branch_clock;
+  int                idle_edges [BRANCHES];
+
+  assign branch_clock = {bench.dut.u_search.u_banks.write_clk,
+                         bench.dut.gclk_table,
+                         bench.dut.gclk_feedback,
+                         bench.dut.gclk_rating,
+                         bench.dut.gclk_search,
+                         bench.dut.gclk_front};
+
+  function automatic bit in_idle_window();
+    return bench.env.idle_from_ns > 0.0 && $realtime >= bench.env.idle_from_ns &&
+           (bench.env.idle_to_ns == 0.0 || $realtime <= bench.env.idle_to_ns);
+  endfunction
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    initial idle_edges[b] = 0;
+
+    always @(posedge branch_clock[b]) begin
+      if (in_idle_window()) idle_edges[b]++;
+    end
+  end
+
+  // ===========================================================================
+  // Macro clocks against their enables
+  // ===========================================================================
+  // Every enable is a register output, so its value at the falling edge is the
+  // one that the clock gate latches for the next rising edge.
+  localparam int PINS = 11;
+
+  string          pin_name [PINS] = '{"sinr 0", "sinr 1", "sinr 2", "sinr 3", "sinr 4", "sinr 5",
+                                      "psum 1 read", "psum 1 write", "psum 2 read", "psum 2 write", "offset"};
+  logic [PINS-1:0] macro_clock;
+  logic [PINS-1:0] macro_enable;
+  logic [PINS-1:0] open_next;
+  longint         macro_edges = 0;
+
+  for (genvar m = 0; m < 6; m++) begin : g_sinr
+    assign macro_clock[m]  = bench.dut.u_search.u_banks.g_macro[m].u_ram.u_macro.clk;
+    assign macro_enable[m] = bench.dut.u_search.u_banks.g_macro[m].u_ram.u_macro.ce_in;
+  end
+
+  assign macro_clock[6]   = bench.dut.u_search.u_psum1.u_macro.rclk;
+  assign macro_enable[6]  = bench.dut.u_search.u_psum1.u_macro.ren_in;
+  assign macro_clock[7]   = bench.dut.u_search.u_psum1.u_macro.wclk;
+  assign macro_enable[7]  = bench.dut.u_search.u_psum1.u_macro.wen_in;
+  assign macro_clock[8]   = bench.dut.u_search.u_psum2.u_macro.rclk;
+  assign macro_enable[8]  = bench.dut.u_search.u_psum2.u_macro.ren_in;
+  assign macro_clock[9]   = bench.dut.u_search.u_psum2.u_macro.wclk;
+  assign macro_enable[9]  = bench.dut.u_search.u_psum2.u_macro.wen_in;
+  assign macro_clock[10]  = bench.dut.u_offsets.u_ram.u_macro.clk;
+  assign macro_enable[10] = bench.dut.u_offsets.u_ram.u_macro.ce_in;
+
+  for (genvar m = 0; m < PINS; m++) begin : g_pin
+    always @(posedge macro_clock[m]) begin
+      macro_edges++;
+      if (armed && !open_next[m])
+        violation($sformatf("%s macro clock pulsed with its enable low", pin_name[m]));
+    end
+  end
+
+  // ===========================================================================
+  // SINR read registers
+  // ===========================================================================
+  // A read register may change only at the edge after its macro was read.
+  logic [6*64-1:0] word_before;
+  logic [5:0]      done_before;
+
+  always @(negedge bench.clk) begin
+    if (bench.dut.rst) armed = 1'b1;
+    open_next = macro_enable | {PINS{bench.dut.rst | bench.scan_en}};
+
+    if (armed) begin
+      for (int m = 0; m < 6; m++) begin
+        if (bench.dut.u_search.u_banks.read_word[64*m +: 64] != word_before[64*m +: 64] && !done_before[m])
+          violation($sformatf("sinr %0d read register loaded without a read", m));
+      end
+    end
+    word_before = bench.dut.u_search.u_banks.read_word;
+    done_before = bench.dut.u_search.u_banks.read_done;
+  end
+
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+  final begin
+    if (bench.env.idle_to_ns == 0.0) begin
+      violation("the run ended before its idle window");
+    end else begin
+      $display("idle window %.1f to %.1f ns, %0d macro clock edges checked",
+               bench.env.idle_from_ns, bench.env.idle_to_ns, macro_edges);
+    end
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (idle_edges[b] != 0) violation($sformatf("%s branch clock ran %0d edges in the idle window", branch_name[b], idle_edges[b]));
+    end
+    $display(failures == 0 ? "CLOCKS PASS" : $sformatf("CLOCKS FAIL %0d", failures));
+  end
+
+endmodule
