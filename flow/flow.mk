@@ -237,22 +237,42 @@ check_chains_fails: $(FLOW_BUILD)/place.odb
 flow_ci: place equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails
 
 # -----------------------------------------------------------------------------
+# Worst paths of a sign-off run
+# -----------------------------------------------------------------------------
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/buhl_la
+
+.PHONY: worst_paths
+worst_paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN_DIR) $$(git rev-parse --short HEAD) runs/worst_paths.rst
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Every stage is rebuilt as far as it is out of date, then the sign-off
-# command runs whole and the project's own checks after it, on the layout
-# that sign-off judged even if a source changes meanwhile. Any failure fails
-# the target, once all have run.
-SIGNOFF_CHECKS := check_floorplan scan_shift clock_skew own_checks
+# Every stage is rebuilt as far as it is out of date, and the views are
+# written from the final layout, since sign-off compares the committed ones
+# with them. The sign-off command then runs whole and the project's own
+# checks after it, on the layout that sign-off judged even if a source
+# changes meanwhile. Any failure fails the target, once all have run.
+SIGNOFF_CHECKS := check_floorplan scan_shift clock_skew own_checks clock_watch mutant_proofs
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="signoff"; \
+	$(MAKE) --no-print-directory views || failed="views"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(FLOW_BUILD)/place.odb -o $(FLOW_BUILD)/final.odb $$check \
 	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# A release starts from an empty build of the layout, views and checks, and
+# ends with sign-off's release bars, under which nothing may be pending.
+.PHONY: release
+release:
+	rm -rf $(FLOW_BUILD) $(VIEWS_DIR) $(CHECKS_DIR) $(BUILD)/signoff $(BUILD)/signoff_release
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory views
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff_release

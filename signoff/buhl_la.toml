@@ -103,3 +103,20 @@ reason = "reserved bits of a feedback report, ignored by the interface's definit
 [power]
 from_ns = "full_from_ns"
 to_ns   = "full_to_ns"
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# make views writes them from the final layout; the committed copies are the
+# hand-off's.
+[[rebuilt]]
+committed = "views/buhl_la.lef"
+built     = "build/views/buhl_la.lef"
+
+[[rebuilt]]
+committed = "views/buhl_la_*.lib"
+built     = "build/views/buhl_la_*.lib"
+
+[[rebuilt]]
+committed = "views/buhl_la_*.sdc"
+built     = "build/views/buhl_la_*.sdc"
