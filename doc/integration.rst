@@ -227,7 +227,172 @@ carry no data and are held to half the core period.
 ``chan_tready`` can be low for up to three cycles in four while tone groups
 are taken, and a gap in ``chan_tvalid`` only delays the user.
 
-3.2 Drivers and loads
+3.2 Pins
+--------
+
+Every signal pin lies on the die's edge, on M4 on the west and east edges
+and on M5 on the north and south edges. Positions run from the die's
+south-west corner and are those of the LEF view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position along the edge
+   * - west
+     - M4
+     - 131: ``chan_tdata[127:0]``, ``chan_tvalid``, ``chan_tready``, ``chan_tlast``
+     - y 25.0 to 59.7 um
+   * - east
+     - M4
+     - 258: ``dec_tdata[255:0]``, ``dec_tvalid``, ``dec_tready``
+     - y 52.1 to 93.5 um
+   * - east
+     - M4
+     - 34: ``fb_data[31:0]``, ``fb_valid``, ``fb_ready``
+     - y 13.7 to 41.1 um
+   * - north
+     - M5
+     - 132: ``ring_in_*``, ``ring_out_*``
+     - x 116.6 to 145.6 um
+   * - north
+     - M5
+     - ``ring_clk``, ``ring_rst_n``
+     - x 118.6 and 109.5 um
+   * - south
+     - M5
+     - ``clk``, ``rst_n``
+     - x 82.8 and 88.7 um
+   * - south
+     - M5
+     - 17: ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 42.9 to 77.1 um
+
+3.3 Clock latency
+-----------------
+
+The SoC's tree must balance its own registers against the block's, whose
+clock insertion latency from the clock pin is listed below (``make views``
+on the final layout, 5% OCV, midway between early and late arrival, macros
+and clock gates left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Minimum (ps)
+     - Maximum (ps)
+     - Mean (ps)
+   * - SS
+     - ``clk``
+     - 202.5
+     - 244.4
+     - 225.6
+   * - SS
+     - ``ring_clk``
+     - 140.3
+     - 149.0
+     - 144.8
+   * - FF
+     - ``clk``
+     - 111.2
+     - 133.7
+     - 126.1
+   * - FF
+     - ``ring_clk``
+     - 75.8
+     - 86.9
+     - 82.5
+
+The registers at the ports lie close to the mean. Their spread is at most
+9.1 ps for ``chan_`` and ``dec_``, 18.4 ps for ``fb_`` and 25.6 ps for the
+scan ports of ``clk`` at SS, and at most 14.6 ps at FF.
+
+3.4 Port timing of the models
+-----------------------------
+
+The Liberty views give the port timing below, worst over each group, at
+the sign-off drivers' input transition and a 5 fF load. The margin is what
+remains of each budget of section 3.1, counted from the mean latency of
+section 3.3 as sign-off counts it. Setup and hold are those of the inputs,
+and late and early clock-to-output those of the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - SS input setup / hold (ps)
+     - SS setup / hold margin (ps)
+     - FF setup / hold margin (ps)
+   * - ``chan_`` inputs
+     - 360
+     - -69.8 / 152.9
+     - 346.5 / 64.7
+     - 416.6 / 30.6
+   * - ``dec_tready``
+     - 450
+     - 39.9 / 158.7
+     - 146.9 / 58.9
+     - 265.5 / 32.9
+   * - ``fb_`` inputs
+     - 400
+     - -20.0 / 136.4
+     - 256.7 / 81.2
+     - 360.9 / 34.9
+   * - ``ring_`` inputs
+     - 4,500
+     - 780.2 / 67.7
+     - 4,274.9 / 69.2
+     - 4,769.5 / 27.8
+   * - ``scan_`` inputs (``clk``)
+     - 445
+     - -4.5 / 129.9
+     - 196.2 / 87.7
+     - 310.0 / 39.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - SS clock to output, late / early (ps)
+     - SS setup / hold margin (ps)
+     - FF setup / hold margin (ps)
+   * - ``chan_tready``
+     - 360
+     - 510.4 / 388.9
+     - 217.6 / 155.3
+     - 353.0 / 68.6
+   * - ``dec_`` outputs
+     - 450
+     - 466.9 / 353.8
+     - 171.0 / 120.2
+     - 297.3 / 56.8
+   * - ``fb_ready``
+     - 400
+     - 479.6 / 396.4
+     - 208.4 / 162.8
+     - 323.8 / 71.9
+   * - ``ring_`` outputs
+     - 4,500
+     - 494.1 / 274.3
+     - 4,850.7 / 121.4
+     - 5,044.8 / 52.1
+   * - ``scan_out`` (``clk``)
+     - 445
+     - 442.9 / 360.5
+     - 200.0 / 126.9
+     - 315.7 / 60.0
+
+Every margin is positive. The smallest is the ring inputs' hold at FF,
+27.8 ps. The models were written with no driving cell on the clock ports,
+so a parent's tree adds its own insertion delay on top.
+
+3.5 Drivers and loads
 ---------------------
 
 The block is timed with the drivers and loads listed below. A weaker driver
@@ -245,54 +410,159 @@ or a heavier load in the SoC must be checked against the Liberty views.
    * - outputs
      - 5 fF load
 
-Pin positions, the outline and the die size are given by the LEF. The
-outline is a rectangle 1.25 times as wide as it is tall, and its first
-estimate is in the Buhl-LA specification, section 6.1.
+The die is 171.450 x 137.160 um, 1.25 times as wide as it is tall, fixed
+at RTL freeze (Buhl-LA specification, section 6.1).
 
 4. Power and routing
 ====================
 
-Inside the block, signals route on M1 to M7, and M8 and M9 carry only
-power. The supply and ground pins are the straps of the block's M8/M9 mesh,
-so the SoC grid connects to them directly and routes its own signals around
-the block. The obstructions are given by the LEF.
+4.1 Supply pins
+---------------
 
-The block's static IR drop is at most 2% per rail, measured from its M8/M9
-pins. The drop of the SoC grid up to those pins adds to it, so the SoC's own
-IR budget for this supply must leave the block its share.
+Inside the block, signals route on M2 to M7 (M1 serves pin access only),
+and M8 and M9 carry only power. The supply pins are the straps of the
+block's mesh, listed below, so the SoC grid lands on them directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (each net)
+     - ``VDD`` straps at
+     - ``VSS`` straps at
+   * - M9
+     - vertical, y 2.15 to 135.01 um
+     - 1.6 um
+     - 21.6 um
+     - x 8.56 + 21.6 k um (8 straps)
+     - x 5.36 + 21.6 k um (8 straps)
+   * - M8
+     - horizontal, x 2.16 to 169.29 um
+     - 1.6 um
+     - 21.6 um
+     - y 8.56 + 21.6 k um (6 straps)
+     - y 5.36 + 21.6 k um (6 straps)
+
+4.2 Power and IR drop
+---------------------
+
+The power of the workload run's two windows, with both clocks running in
+each, is listed below (``make views``, TT, func, extracted parasitics).
+The macros are counted at the specification's power table (2.0 mW for each
+128x64, 1.5 mW for each 64x64 and 0.6 mW for the 64x21) in both windows.
+The standard-cell figures rest on the macros' typical-only views for the
+loads and slews at their pins, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Full load (mW)
+     - Idle (mW)
+   * - sequential
+     - 9.31
+     - 0.24
+   * - combinational
+     - 8.51
+     - 0.04
+   * - clock
+     - 4.04
+     - 0.28
+   * - standard cells
+     - 21.86
+     - 0.56
+   * - macros, power table
+     - 15.60
+     - 15.60
+   * - block
+     - 37.46
+     - 16.16
+
+Idle standard-cell power is 2.6% of full load, and 98.54% of the flops
+are behind clock gates. Sign-off's power check, which counts the macros by
+its own rule, gives 47.4 mW over the full-load window at TT, of which
+26.0 mW are the macros'.
+
+The block's static IR drop at sign-off's full-load power is 0.90% (6.3 mV) per
+rail, from sources on its M8/M9 straps. The drop of the SoC grid up to those
+straps adds to it, so the SoC's IR budget for this supply must leave the
+block its share of the 2% limit.
+
+4.3 Halo and blockages
+----------------------
+
+The LEF obstructs M1 to M7 over the whole die, pins included, and leaves
+M8 and M9 to the supply straps, so no SoC signal may cross the block. The
+SoC must keep a placement halo of 2.16 um on every side, which matches the
+block's own empty margin and keeps the SoC's taps and fill outside, and
+5 um on the west, east and north edges, which hold the signal pins, so that
+the SoC's port buffers and pin access have room. The south edge holds the
+clock, reset and scan pins, which need the same 5 um over x 40 to 92 um.
 
 5. Scan
 =======
 
-Full scan uses 8 chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. In
-shift, ``scan_en`` is high and both clocks run at 100 MHz. Each chain holds
-flops of one clock domain only. ``scan_en`` also drives the test enable of
-every clock gate, so it must be held low in functional mode.
+Full scan uses the 8 chains listed below, between ``scan_in[i]`` and
+``scan_out[i]``. In shift, ``scan_en`` is high and both clocks run at
+100 MHz. Each chain holds flops of one clock domain only, so chain 7 shifts
+on ``ring_clk`` and the others on ``clk``. The scan flops have only an
+inverted output, so a chain of odd length returns its input inverted.
+``scan_en`` also drives the test enable of every clock gate, so it must be
+held low in functional mode. The synchronizer stages are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Polarity
+   * - 0 to 6
+     - ``clk``
+     - 1,339 each
+     - inverting
+   * - 7
+     - ``ring_clk``
+     - 1,264
+     - non-inverting
 
 6. Views
 ========
 
-The views handed over are listed below, with the idle and full-load power
-reports.
+``make views`` writes every view from the final layout into
+``build/views/`` (``make gds`` builds the layout first), and ``make
+signoff`` runs it ahead of sign-off, which holds the committed LEF, Liberty
+and SDC files in ``views/`` to the ones just built. The views are listed
+below.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the full layout, macros merged
+     - ``buhl_la.gds`` (build only)
+     - the final layout, filled, macros merged, as sign-off reads it
    * - LEF
-     - outline, pins and obstructions
+     - ``views/buhl_la.lef``
+     - abstract: 171.450 x 137.160 um, every signal pin with its layer and edge, the M8/M9 supply pins, obstructions over M1 to M7
    * - Liberty
-     - port timing at SS (0.63 V, 100 C) and at FF
+     - ``views/buhl_la_ss.lib``, ``views/buhl_la_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and at FF, each written in a session of its own: setup and hold at every input, clock to output at every output, both clocks, pin capacitances, die area and the block's leakage
    * - netlist
-     - gate-level Verilog with the scan chains
+     - ``buhl_la.v`` (build only)
+     - the final gate-level Verilog with the scan chains, without taps and fill
    * - SPEF
-     - extracted parasitics
+     - ``buhl_la_ss.spef``, ``buhl_la_ff.spef`` (build only)
+     - the final extraction, one file for each corner that sign-off times (ASAP7 has one set of extraction rules)
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - ``views/buhl_la_func.sdc``, ``views/buhl_la_shift.sdc``
+     - the block's constraints for each mode, written by the timer with every budget resolved to a number
 
 The SRAM macros have typical-only Liberty models, whose arcs carry a 10%
 derate. Figures that rest on them, which include every path through a
-macro and the power reports, are estimates.
+macro, the macros' leakage in the models and the power reports, are
+estimates.

@@ -153,3 +153,53 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0
      - 10,574
      - RTL freeze
+   * - fixed outline 171.450 x 137.160 um, channel 21.06 um
+     - 12
+     - sign-off (pass)
+     - +35.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,712
+     - SINR bank channel
+   * - channel 21.06 um, bank 0 column 0.55 um east
+     - 12
+     - eco
+     - +18.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,713
+     - SINR bank channel
+   * - channel 15.12 um, bank 0 column 0.55 um east
+     - 12
+     - eco
+     - +17.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10,682
+     - SINR bank channel
+   * - channel 15.12 um, bank 0 column at the plan
+     - 12
+     - eco
+     - +29.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,701
+     - SINR bank channel
+   * - hold margins 16, 14 and 12 ps, whole sign-off (release 1.0)
+     - 12
+     - sign-off (pass)
+     - +36.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 10,845
+     - re-close on the frozen outline

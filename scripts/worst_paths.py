@@ -65,7 +65,7 @@ def limit(path, check):
     end_master = data[-1][3] if data else ""
     parts = []
     if end_master.startswith(("fakeram", "fakeregfile")):
-        parts.append(f"ends at a macro pin ({end_master})")
+        parts.append(f"ends at macro pin {data[-1][2].rsplit('/', 1)[1]} ({end_master})")
     elif path["start"] in ("rst_n", "ring_rst_n") or path["group"] == "path delay":
         parts.append("asynchronous bound (set_max_delay)")
     else:

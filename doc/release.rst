@@ -1,0 +1,75 @@
+=========================
+Buhl-LA release 1.0
+=========================
+
+1. Contents
+===========
+
+Release 1.0 is the signed-off hard macro ``buhl_la``: the frozen RTL of
+commit ac465b7 with 12 lanes, laid out on the fixed outline of 171.450 x
+137.160 um and closed at 889 ps (1.125 GHz) at SS with hold at FF. A whole
+sign-off run on commit 277c388 gave ``SIGNOFF PASS`` with nothing pending,
+and ``make release`` repeats it from an empty build under sign-off's release
+bars. The README gives every target against its measured figure.
+
+2. Views
+========
+
+The views are listed below. LEF, Liberty and SDC are committed in
+``views/`` and held by sign-off to the ones that ``make views`` builds; the
+others are built by make only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Size
+   * - LEF abstract
+     - ``views/buhl_la.lef``
+     - 93 kB
+   * - Liberty, SS and FF
+     - ``views/buhl_la_ss.lib``, ``views/buhl_la_ff.lib``
+     - 1.6 MB each
+   * - SDC, func and shift
+     - ``views/buhl_la_func.sdc``, ``views/buhl_la_shift.sdc``
+     - 0.4 MB each
+   * - GDS
+     - ``build/views/buhl_la.gds``
+     - 87 MB
+   * - netlist
+     - ``build/views/buhl_la.v``
+     - 6.0 MB
+   * - SPEF, SS and FF
+     - ``build/views/buhl_la_ss.spef``, ``build/views/buhl_la_ff.spef``
+     - 45 MB each
+   * - power reports and integration figures
+     - ``build/views/power.txt``, ``build/views/integration.txt``
+     - 2 kB and 5 kB
+
+The integration notes give the pins, clock latency, port timing of the
+models, supply pins, power, IR drop, scan chains and the halo that the SoC
+must keep.
+
+3. Known weaknesses
+===================
+
+- Four mutants of sign-off's draw survive the testbench, because they change
+  no port value: three only waste clock power and one is equivalent. A
+  wrapper of the testbench (``make clock_watch``) catches the first three and
+  a proof (``make mutant_proofs``) shows the fourth equal to the design, but
+  sign-off counts only the bench, so its score stays 28 of 30 and 19 of 20.
+- The worst hold slack at FF is +13.6 ps, at the write-data pins of a SINR
+  macro whose timing view is typical only. The top level's flat timing may
+  read hold inside the block a few picoseconds worse.
+- The core-clock skew is 41.7 ps at sign-off (48.6 ps by the own script),
+  within the 80 ps target but above the 23.8 ps of the first outline.
+- Every figure through an SRAM macro, the power reports, the models' macro
+  leakage and the IR drop are estimates, since the macros have typical-only
+  views.
+- Sign-off's DRC checks a sample of the die's windows, and its LVS extracts
+  no device, as the README lists.
+- ``scan_out`` is undefined after reset in functional mode, because the last
+  flop of each chain is a data register (Buhl-LA interface).
+- The LEF obstructs M1 to M7 over the whole die, including the area of the
+  signal pins, as the layout tool writes abstracts.
