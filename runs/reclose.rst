@@ -135,6 +135,8 @@ to fail on its bad input.
 ==============
 
 Sign-off's DRC ran on 51 of the die's 252 windows of 10 um (its rule for a
-die of over 36 windows), drawn by its default seed. LVS traces metal to the cells' pins without device
+die of over 36 windows), drawn by its default seed. Three more draws of 51
+windows (``signoff run --only drc --seed`` 11, 12 and 13 on the same GDS)
+passed too, each in about 470 s; how far they overlap was not counted. LVS traces metal to the cells' pins without device
 extraction, and the SRAM macros are black boxes. Power, IR drop and every
 path through an SRAM rest on typical-only macro views and are estimates.
