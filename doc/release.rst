@@ -9,8 +9,8 @@ Release 1.0 is the signed-off hard macro ``buhl_la``: the frozen RTL of
 commit ac465b7 with 12 lanes, laid out on the fixed outline of 171.450 x
 137.160 um and closed at 889 ps (1.125 GHz) at SS with hold at FF. A whole
 sign-off run on commit 277c388 gave ``SIGNOFF PASS`` with nothing pending,
-and ``make release`` repeats it from an empty build under sign-off's release
-bars. The README gives every target against its measured figure.
+and ``make release`` in a clean clone of commit fc269b6 repeated it from an
+empty build and passed sign-off's release bars with the same figures. The README gives every target against its measured figure.
 
 2. Views
 ========
