@@ -72,4 +72,33 @@ must keep.
 - ``scan_out`` is undefined after reset in functional mode, because the last
   flop of each chain is a data register (Buhl-LA interface).
 - The LEF obstructs M1 to M7 over the whole die, including the area of the
-  signal pins, as the layout tool writes abstracts.
+  signal pins. The abstract script asks for this outline
+  (``-bloat_occupied_layers``), so a parent router reaches a pin only where
+  it accepts a wire over an obstruction of the pin's own layer. Release 1.1
+  leaves a window at each pin (section 4.1).
+
+4. Release 1.1
+==============
+
+4.1 Abstract
+------------
+
+The M4 and M5 obstructions of the abstract leave a window at each signal
+pin, and the other signal layers stay blocked over the whole die. A window
+holds the pin (0.084 um deep, 0.024 um wide) with the layer's minimum
+spacing of 0.024 um on both sides and past its inner end, so it is 0.108 um
+deep and 0.072 um wide. The windowed layers are declared at their minimum
+width (``DESIGNRULEWIDTH 0.024``), because a router otherwise keeps the
+0.072 um spacing of wide metal from the die-sized obstruction and cannot
+enter a window. The declaration holds for this block, which has only pin
+wires of minimum width within 2 um of its edge. M8 and M9 keep the supply pins
+without obstructions, as in release 1.0.
+
+``make check_lef_pins`` rejects an abstract in which a signal pin touches an
+obstruction of its layer or has no free channel to its die edge, and ``make
+views`` runs it. ``make check_lef_route`` places the block in a die with a
+30.24 um margin and routes one port on each side to a block pin on that
+side, with no violation and no open net (169 um of wire). Note that the
+router also reaches the pins of the 1.0 abstract without a violation,
+because it accepts a wire that lands on a pin under an obstruction of the
+same instance. ``check_lef_pins`` rejects that abstract.

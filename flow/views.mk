@@ -11,7 +11,7 @@ VIEW_LIMITS  := signoff/buhl_la.limits.toml
 FINAL_FILES  := final.odb final.def final.v final.spef final.gds
 
 .PHONY: views views_layout views_gds views_spef views_abstract views_sdc views_liberty \
-        views_integration views_power views_power_report
+        views_integration views_power views_power_report check_lef_pins check_lef_pins_fails check_lef_route
 
 # $(1) script, $(2) log, $(3) environment words
 view_layout = $(call check_layout,$(1),$(2),FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) $(3)) \
@@ -22,7 +22,7 @@ view_layout = $(call check_layout,$(1),$(2),FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$
 # -----------------------------------------------------------------------------
 # The views take the final layout as it stands and never rebuild it, so that
 # a hand-off cannot reroute the block. make gds builds the layout.
-views: views_gds views_spef views_abstract views_sdc views_liberty views_integration views_power
+views: views_gds views_spef views_abstract check_lef_pins views_sdc views_liberty views_integration views_power
 	@echo "views of $(FLOW_BUILD) in $(VIEWS_DIR):"
 	@cd $(VIEWS_DIR) && for file in buhl_la.* buhl_la_* power.txt integration.txt; do \
 	  printf '  %-20s %12d bytes\n' $$file $$(stat -c %s $$file); \
@@ -50,7 +50,32 @@ views_spef: views_layout
 # -----------------------------------------------------------------------------
 views_abstract: views_layout
 	@$(call view_layout,flow/views/abstract.tcl,$(VIEWS_WORK)/abstract.log)
-	@grep -E 'signal pins|^netlist' $(VIEWS_WORK)/abstract.log
+	@grep -E 'signal pins|pin windows|^netlist' $(VIEWS_WORK)/abstract.log
+
+# Signal pins of the abstract reachable from outside the die
+LEF_TECH        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+LEF_RELEASE_1_0 := 8a8b849
+LEF_CHECKS      := $(VIEWS_WORK)/lef_checks
+
+check_lef_pins: views_abstract
+	python3 scripts/checks/lef_pins.py --tech $(LEF_TECH) $(VIEWS_DIR)/buhl_la.lef
+
+# Release 1.0 obstructed M1 to M7 over its pins, which the check must reject.
+check_lef_pins_fails:
+	@mkdir -p $(LEF_CHECKS)
+	git show $(LEF_RELEASE_1_0):views/buhl_la.lef > $(LEF_CHECKS)/release_1_0.lef
+	! python3 scripts/checks/lef_pins.py --tech $(LEF_TECH) $(LEF_CHECKS)/release_1_0.lef > $(LEF_CHECKS)/release_1_0.log
+	grep '^FAIL lef_pins: .*overlap an obstruction' $(LEF_CHECKS)/release_1_0.log
+
+# One instance routed at a small top level, one net to each edge. Another
+# abstract can be routed with ROUTE_LEF, and the router needs few threads.
+ROUTE_LEF ?= $(VIEWS_DIR)/buhl_la.lef
+
+check_lef_route: FLOW_THREADS = $(CHECK_THREADS)
+check_lef_route:
+	@rm -rf $(LEF_CHECKS)/route && mkdir -p $(LEF_CHECKS)/route
+	@$(call layout,flow/views/top_route.tcl,$(LEF_CHECKS)/route/route.log,ROUTE_LEF=$(ROUTE_LEF) ROUTE_DIR=$(LEF_CHECKS)/route)
+	@grep -E '^(PASS|FAIL) lef_route' $(LEF_CHECKS)/route/route.log
 
 views_sdc: views_layout
 	@for mode in $(VIEW_MODES); do \
