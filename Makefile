@@ -15,6 +15,7 @@ include tests/bench.mk
 include flow/flow.mk
 include scripts/checks/checks.mk
 include flow/views.mk
+include scripts/hold.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks

@@ -75,10 +75,12 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 repair_limits -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
-# Hold is padded to 16 ps here and the margin steps down to 12 ps at the ECO,
-# so that the block keeps about 12 ps at FF for the top level's flat timing,
-# which reads hold inside a block a few picoseconds worse.
-repair_timing -hold -hold_margin 16
+# The flop margin covers the worst gap between this stage's hold slack and
+# sign-off's near the margin (8 ps). The macro pins take 22 ps more for the
+# wire estimate into them (runs/hold_margin.rst).
+set macro_hold_margin 22
+read_constraints flow/hold_margin.sdc
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 require_legal_macros

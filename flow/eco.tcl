@@ -40,7 +40,12 @@ remove_fillers
 global_route -start_incremental
 repair_limits -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 12
+# On extracted wires the gap to sign-off is under 2 ps at flops and 5 ps at
+# macro pins. The flops keep 4 ps more for the parent's flat timing, which
+# reads hold inside a block a few picoseconds worse.
+set macro_hold_margin 2
+read_constraints flow/hold_margin.sdc
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \

@@ -9,7 +9,7 @@ RTL_LISTED    := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 RTL_FILES     ?= $(if $(strip $(RTL_LISTED)),$(RTL_LISTED),rtl/buhl_la_pkg.sv $(filter-out rtl/buhl_la_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC_FILES     := $(wildcard constraints/*.sdc)
 SDC_HELPER    := /opt/signoff/sdc.tcl
-LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl tools/layout_hooks.tcl $(SDC_FILES) $(SDC_HELPER) $(FLOW_SDC)
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl flow/hold_margin.sdc tools/layout_hooks.tcl $(SDC_FILES) $(SDC_HELPER) $(FLOW_SDC)
 SIGNOFF_CONFIG ?= signoff/buhl_la.toml
 
 .PHONY: synth floorplan place cts grt route eco gds picture scan_shift scan_shift_fails clock_skew clock_skew_fails signoff equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails flow_ci FORCE

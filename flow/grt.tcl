@@ -31,7 +31,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_limits -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 14
+set macro_hold_margin 26
+read_constraints flow/hold_margin.sdc
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
 
