@@ -16,6 +16,7 @@ include flow/flow.mk
 include scripts/checks/checks.mk
 include flow/views.mk
 include scripts/hold.mk
+include scripts/power/power.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks

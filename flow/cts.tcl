@@ -104,4 +104,5 @@ require_constrained $build_dir/cts_check_setup.rpt
 # DEF, netlist and database
 # -----------------------------------------------------------------------------
 write_def $build_dir/cts.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/cts.v
 write_db $build_dir/cts.odb

@@ -80,7 +80,7 @@ cts_command = $(call layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log,FLOW_BUILD=$(FLOW
 
 cts: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.stamp
-	@rm -f $@ $(FLOW_BUILD)/cts.def
+	@rm -f $@ $(FLOW_BUILD)/cts.def $(FLOW_BUILD)/cts.v
 	$(cts_command)
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp FORCE
@@ -91,7 +91,7 @@ grt_command = $(call layout,flow/grt.tcl,$(FLOW_BUILD)/grt.log,FLOW_BUILD=$(FLOW
 
 grt: $(FLOW_BUILD)/grt.odb
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.stamp
-	@rm -f $@ $(FLOW_BUILD)/grt.def
+	@rm -f $@ $(FLOW_BUILD)/grt.def $(FLOW_BUILD)/grt.v
 	$(grt_command)
 
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.stamp FORCE
@@ -138,7 +138,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/picture.stamp
 	$(picture_command)
 
 $(FLOW_BUILD)/picture.stamp: $(FLOW_BUILD)/eco.stamp FORCE
-	+@$(call refresh_stamp,scripts/layout_picture.py $<,$(call stage_settings,$(picture_command)))
+	+@$(call refresh_stamp,scripts/layout_picture.py scripts/power/cell_units.py $<,$(call stage_settings,$(picture_command)))
 
 # -----------------------------------------------------------------------------
 # Scan shift on the final netlist

@@ -58,4 +58,5 @@ require_constrained $build_dir/grt_check_setup.rpt
 # DEF and database
 # -----------------------------------------------------------------------------
 write_def $build_dir/grt.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/grt.v
 write_db $build_dir/grt.odb

@@ -13,44 +13,16 @@ import numpy as np
 import klayout.db as db
 import klayout.lay as lay
 
-# -----------------------------------------------------------------------------
-# Units
-# -----------------------------------------------------------------------------
-UNITS = [
-    # legend                       colour     instance prefixes
-    ("front end",                  "#1f77b4", ("u_front.", "u_gate_front.")),
-    ("SINR unit",                  "#17becf", ("u_front.u_sinr.",)),
-    ("SINR banks, crossbar",       "#8c564b", ("u_search.u_banks.", "u_search.u_crossbar.")),
-    ("lanes",                      "#2ca02c", ("u_search.g_lane[",)),
-    ("tree, accumulators",         "#bcbd22", ("u_search.u_tree.",)),
-    ("search",                     "#ff7f0e", ("u_search.", "u_gate_search.")),
-    ("rating, record queue",       "#e377c2", ("u_search.u_psum1.", "u_search.u_psum2.", "u_search.u_rating.",
-                                               "u_search.u_queue.", "u_gate_rating.")),
-    ("offsets",                    "#393b79", ("u_offsets.", "u_gate_feedback.")),
-    ("ring station, staged table", "#d62728", ("u_station.", "u_staged.", "u_commit_ring.", "u_ring_reset.")),
-    ("active table, commit",       "#9467bd", ("u_active.", "u_commit_core.", "u_gate_table.", "u_core_reset.")),
-]
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "power"))
+from cell_units import MACRO_MASTERS, SKIPPED_MASTERS, UNITS, Def, DefError, assign_units, plain_name  # noqa: E402
+
 MACRO_COLOUR      = "#404040"
 UNASSIGNED_COLOUR = "#a0a0a0"
 UNASSIGNED_LIMIT  = 0.05
-MAX_ROUNDS        = 50
-SCAN_PINS         = {"SI", "SE"}
-SKIPPED_MASTERS   = ("TAPCELL", "FILLER", "DECAP")
-MACRO_MASTERS     = ("fakeram", "fakeregfile")
-
-prefixes = sorted(((prefix, index) for index, (_, _, group) in enumerate(UNITS) for prefix in group),
-                  key=lambda item: -len(item[0]))
 
 
 def fail(message):
     sys.exit(f"layout_picture: {message}")
-
-
-def unit_of(name):
-    for prefix, index in prefixes:
-        if name.startswith(prefix):
-            return index
-    return -1
 
 
 if len(sys.argv) not in (3, 4):
@@ -80,33 +52,22 @@ for file_name in sorted(os.listdir(lef_dir)):
 # Read the DEF
 # -----------------------------------------------------------------------------
 try:
-    with open(def_path) as def_file:
-        text = def_file.read()
-except OSError as error:
-    fail(f"cannot read {def_path}: {error.strerror}")
-
-
-def section(keyword):
-    found = re.search(rf"^\s*{keyword}\s+\d+\s*;(.*?)^\s*END\s+{keyword}\b", text, re.M | re.S)
-    if not found:
-        fail(f"{def_path} has no {keyword} section")
-    return found.group(1)
-
-
-units_found = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
-die_found = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
-if not units_found or not die_found:
-    fail(f"{def_path} has no UNITS or DIEAREA line")
-dbu = int(units_found.group(1))
-die = db.DBox(*(int(value) / dbu for value in die_found.groups()))
+    layout_def = Def(def_path)
+except DefError as error:
+    fail(str(error))
+die = db.DBox(*(value / layout_def.dbu for value in layout_def.die))
+dbu = layout_def.dbu
 
 # components
 names, masters, boxes, macros = [], [], [], []
 index_of = {}
 unknown = set()
 placement = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section("COMPONENTS"), re.M):
-    instance, master, rest = found.groups()
+try:
+    components = layout_def.components()
+except DefError as error:
+    fail(str(error))
+for instance, master, rest in components:
     if master.startswith(SKIPPED_MASTERS):
         continue
     if master not in sizes:
@@ -121,7 +82,7 @@ for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section("COMPONENTS")
     left, bottom = int(where.group(1)) / dbu, int(where.group(2)) / dbu
     box = db.DBox(left, bottom, left + cell_width, bottom + cell_height)
     index_of[instance] = len(names)
-    names.append(instance.replace("\\", "").replace("/", "."))
+    names.append(plain_name(instance))
     masters.append(master)
     boxes.append(box)
     macros.append(master.startswith(MACRO_MASTERS))
@@ -130,66 +91,20 @@ if unknown:
 if not names:
     fail(f"{def_path} places no standard cells")
 
-# nets, as pin lists of cells
-pin_cells, pin_nets, pin_scan = [], [], []
-net_count = 0
-for chunk in re.split(r"\n\s*-\s", section("NETS"))[1:]:
-    head = chunk.split("+", 1)[0].split(";", 1)[0]
-    members = [(index_of[instance], pin in SCAN_PINS)
-               for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if instance in index_of]
-    if len(members) < 2:
-        continue
-    for cell, scan in members:
-        pin_cells.append(cell)
-        pin_nets.append(net_count)
-        pin_scan.append(scan)
-    net_count += 1
-if net_count == 0:
-    fail(f"{def_path} connects no cells")
-
 # -----------------------------------------------------------------------------
-# Units from names
+# Units
 # -----------------------------------------------------------------------------
-cell_count = len(names)
+try:
+    nets = layout_def.nets()
+except DefError as error:
+    fail(str(error))
+try:
+    label, fixed, rounds = assign_units(names, nets, index_of)
+except DefError as error:
+    fail(f"{def_path} {error}")
 group_count = len(UNITS)
-seed = np.array([unit_of(name) for name in names])
-fixed = seed >= 0
 area = np.array([box.area() for box in boxes])
 is_macro = np.array(macros)
-
-# -----------------------------------------------------------------------------
-# Units from nets
-# -----------------------------------------------------------------------------
-def spread(label, cells, nets):
-    degree = np.bincount(nets, minlength=net_count)
-    keep = degree[nets] > 1
-    cells, nets = cells[keep], nets[keep]
-    weight = 1.0 / (degree[nets] - 1)
-    for rounds in range(1, MAX_ROUNDS + 1):
-        pin_label = label[cells]
-        labelled = pin_label >= 0
-        net_votes = np.bincount(nets[labelled] * group_count + pin_label[labelled],
-                                weights=weight[labelled], minlength=net_count * group_count)
-        cell_votes = np.zeros((cell_count, group_count))
-        np.add.at(cell_votes, cells, net_votes.reshape(net_count, group_count)[nets])
-        reached = (label < 0) & (cell_votes.max(axis=1) > 0)
-        if not reached.any():
-            return rounds - 1
-        label[reached] = cell_votes[reached].argmax(axis=1)
-    return MAX_ROUNDS
-
-
-# An unnamed cell takes the unit that most of its net neighbours carry, and
-# each net counts as one vote shared among its other pins, so that a wide
-# broadcast net does not outvote the local fan-in of a gate. Scan pins join
-# only in a second pass (scan enable tree, hold buffers of the chains),
-# because the chains are stitched by location and cross units.
-pin_cells = np.array(pin_cells)
-pin_nets = np.array(pin_nets)
-pin_scan = np.array(pin_scan)
-label = seed.copy()
-rounds = spread(label, pin_cells[~pin_scan], pin_nets[~pin_scan])
-rounds += spread(label, pin_cells, pin_nets)
 
 # -----------------------------------------------------------------------------
 # Coverage
