@@ -5,6 +5,7 @@ module buhl_la_lane
   import buhl_la_pkg::*;
 (
   input  logic               clk,
+  input  logic               cal_load,
   input  logic signed [15:0] sinr,
   input  logic signed [16:0] cal_shifted,
   output logic        [15:0] value
@@ -17,8 +18,12 @@ module buhl_la_lane
   // x + 3072 directly.
   logic signed [16:0] cal_local;
 
+  // cal_shifted changes only at a candidate launch and cal_load follows each
+  // launch by one cycle, so the copy holds what loading every cycle gives.
   always_ff @(posedge clk) begin
-    cal_local <= cal_shifted;
+    if (cal_load) begin
+      cal_local <= cal_shifted;
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -43,6 +43,7 @@ module buhl_la_search #(
   output logic                 crossbar_bank,
   output logic [1:0]           crossbar_rotation,
   output logic signed [16:0]   cal_shifted,
+  output logic                 cal_load,
   output logic [LANES/4-1:0]   tree_word_valid,
   output logic [1:0]           tree_split,
   input  logic [19:0]          tree_sum_all,
@@ -448,6 +449,16 @@ module buhl_la_search #(
       read_start <= launch;
     end
   end
+
+  // The lanes copy cal_shifted in the cycle after it loads. The flop has no
+  // reset, so that a launch in the last cycle of a reset is copied too.
+  logic cal_copy;
+
+  always_ff @(posedge clk) begin
+    cal_copy <= launch;
+  end
+
+  assign cal_load = cal_copy | rst;
 
   always_ff @(posedge clk) begin
     if (state == OFFSET_WAIT) begin

@@ -115,6 +115,7 @@ module buhl_la_search_unit #(
   logic [LANES*16-1:0]      lane_sinr;
   logic [LANES*16-1:0]      lane_value;
   logic signed [16:0]       cal_shifted;
+  logic                     cal_load;
   logic [W-1:0]             tree_word_valid;
   logic [1:0]               tree_split;
   logic [19:0]              tree_sum_all;
@@ -135,6 +136,7 @@ module buhl_la_search_unit #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     buhl_la_lane u_lane (
       .clk         (gclk_search),
+      .cal_load    (cal_load),
       .sinr        (lane_sinr[16*l +: 16]),
       .cal_shifted (cal_shifted),
       .value       (lane_value[16*l +: 16])
@@ -213,6 +215,7 @@ module buhl_la_search_unit #(
     .crossbar_bank     (crossbar_bank),
     .crossbar_rotation (crossbar_rotation),
     .cal_shifted       (cal_shifted),
+    .cal_load          (cal_load),
     .tree_word_valid   (tree_word_valid),
     .tree_split        (tree_split),
     .tree_sum_all      (tree_sum_all),

@@ -88,7 +88,8 @@ endef
 WATCH_DIR     := $(BUILD)/clock_watch
 WATCH_FILES   := $(BENCH_FILES) tests/mutants/clock_watch_tb.sv
 WATCH_RUN     := $(shell python3 -c 'import json; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] if "test=workload" in run))')
-WATCH_MUTANTS := sinr_read_register sinr_macro_gate search_branch_gate front_branch_gate
+WATCH_MUTANTS := sinr_read_register sinr_macro_gate search_branch_gate front_branch_gate \
+                 search_cal_load
 
 .PHONY: clock_watch clock_watch_fails
 
@@ -174,4 +175,50 @@ mutant_proofs_fails:
 	$(foreach entry,$(PROOF_UNEQUAL),$(call mutant_proof,$(call proof_name,$(entry)),$(call proof_module,$(entry))))
 	@for entry in $(PROOF_UNEQUAL); do \
 	  grep -q 'was asserted in frame' $(PROOF_DIR)/$${entry%%:*}/proof.log || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# enable_proofs: an enable proved to change no output of the search core
+# -----------------------------------------------------------------------------
+# The search control, crossbar, lanes and tree (tests/proofs/search_core.sv)
+# are proved alike at every output, from a start of zeros, with and without
+# a patch that loads a register in every cycle. Signal correspondence over
+# two frames pairs the registers of the two copies, since the calibration
+# copy equals its source one cycle after any launch, and what is left is a
+# check without registers. The enables of the lane and tree stages and of
+# the table leave registers holding, which no such pairing covers, so the
+# bench and the interface rules carry them. ENABLE_UNEQUAL must end in a
+# counterexample.
+ENABLE_PROOF_DIR   := $(BUILD)/enable_proofs
+ENABLE_PROOF_FILES := $(addprefix rtl/,buhl_la_pkg.sv buhl_la_search.sv buhl_la_search_read.sv buhl_la_search_table.sv \
+                        buhl_la_crossbar.sv buhl_la_lane.sv buhl_la_tree.sv)
+ENABLE_EQUAL       := search_cal_load
+ENABLE_UNEQUAL     := search_cal_never
+
+.PHONY: enable_proofs enable_proofs_fails
+
+# $(1) patch, $(2) prover commands after the pairing
+define enable_proof
+	$(call patched_rtl,$(ENABLE_PROOF_DIR)/$(1),tests/mutants/$(1).patch)
+	@$(call module_reference,$(ENABLE_PROOF_DIR)/$(1)/design.v,buhl_la_search_core,$(ENABLE_PROOF_FILES) tests/proofs/search_core.sv)
+	@$(call module_reference,$(ENABLE_PROOF_DIR)/$(1)/mutant.v,buhl_la_search_core,$(patsubst rtl/%,$(ENABLE_PROOF_DIR)/$(1)/rtl/%,$(ENABLE_PROOF_FILES)) tests/proofs/search_core.sv)
+	cd $(ENABLE_PROOF_DIR)/$(1) && yosys -q -l miter.log -s $(ROOT)/tests/mutants/miter.ys > miter.out 2>&1 \
+	  || { tail -5 miter.out; exit 1; }
+	cd $(ENABLE_PROOF_DIR)/$(1) && { timeout $(PROOF_SECONDS) yosys-abc \
+	  -c 'read_aiger miter.aig; strash; scorr -F 2; $(2); print_status' > proof.log 2>&1; \
+	  echo "exit $$?" >> proof.log; }
+	@printf '%-20s %s\n' $(1) "$$(grep -h -m 1 -e '^UNSATISFIABLE' -e 'was asserted' -e '^Status' $(ENABLE_PROOF_DIR)/$(1)/proof.log || echo 'no verdict')"
+endef
+
+enable_proofs:
+	$(foreach patch,$(ENABLE_EQUAL),$(call enable_proof,$(patch),dprove -T $(PROOF_SECONDS)))
+	@for patch in $(ENABLE_EQUAL); do \
+	  grep -q '^Status = 1 ' $(ENABLE_PROOF_DIR)/$$patch/proof.log && \
+	    grep -q '^exit 0' $(ENABLE_PROOF_DIR)/$$patch/proof.log || exit 1; \
+	done
+
+enable_proofs_fails:
+	$(foreach patch,$(ENABLE_UNEQUAL),$(call enable_proof,$(patch),bmc3 -F 60 -T $(PROOF_SECONDS)))
+	@for patch in $(ENABLE_UNEQUAL); do \
+	  grep -q 'was asserted in frame' $(ENABLE_PROOF_DIR)/$$patch/proof.log || exit 1; \
 	done

@@ -104,14 +104,31 @@ module clock_watch_tb;
   end
 
   // ===========================================================================
+  // Search enables
+  // ===========================================================================
+  // The lane calibration copy saves loads that change nothing, so an enable
+  // stuck at 1 changes no port. It may load only after a launch.
+  logic   launched;
+  longint enable_cycles = 0;
+
+  always @(negedge bench.clk) begin
+    if (armed && !bench.dut.rst) begin
+      enable_cycles++;
+      if (bench.dut.u_search.cal_load && !launched)
+        violation("lane calibration copy enabled without a launch");
+    end
+    launched = bench.dut.u_search.u_search.launch;
+  end
+
+  // ===========================================================================
   // Verdict
   // ===========================================================================
   final begin
     if (bench.env.idle_to_ns == 0.0) begin
       violation("the run ended before its idle window");
     end else begin
-      $display("idle window %.1f to %.1f ns, %0d macro clock edges checked",
-               bench.env.idle_from_ns, bench.env.idle_to_ns, macro_edges);
+      $display("idle window %.1f to %.1f ns, %0d macro clock edges and %0d cycles of search enables checked",
+               bench.env.idle_from_ns, bench.env.idle_to_ns, macro_edges, enable_cycles);
     end
     for (int b = 0; b < BRANCHES; b++) begin
       if (idle_edges[b] != 0) violation($sformatf("%s branch clock ran %0d edges in the idle window", branch_name[b], idle_edges[b]));
