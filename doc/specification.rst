@@ -428,7 +428,17 @@ below, with what keeps each one running.
 
 Only the port handshakes, the gate enables, the commit synchronizers and the
 reset synchronizers stay on. Synthesis infers finer gates from register
-enables. Each macro clock has a gate of its own, enabled by the macro's chip
+enables. In the search branch these include the following, which hold
+registers that nothing reads at the time:
+
+- each lane and tree stage loads only while it takes a valid word, and holds
+  while empty (the valid line of the plane read, delayed to the stage);
+- each lane's copy of the candidate calibration loads only in the cycle after
+  a candidate launch, the only time that the calibration changes;
+- the threshold table turns through its three slots during set-up and for
+  four cycles after each launch. One turn takes three cycles and its stages
+  drain by themselves, so the values for the next candidate stand six cycles
+  after a launch, long before the candidate's plane read ends. Each macro clock has a gate of its own, enabled by the macro's chip
 enable. Every gate is forced open while its domain's synchronized reset is
 asserted, so that synchronous resets reach every flop, and every gate's test
 enable is ``scan_en``.

@@ -6,6 +6,7 @@ module buhl_la_lane
 (
   input  logic               clk,
   input  logic               cal_load,
+  input  logic        [3:0]  stage_load,
   input  logic signed [15:0] sinr,
   input  logic signed [16:0] cal_shifted,
   output logic        [15:0] value
@@ -46,7 +47,9 @@ module buhl_la_lane
   end
 
   always_ff @(posedge clk) begin
-    position <= position_sat;
+    if (stage_load[0]) begin
+      position <= position_sat;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -60,9 +63,11 @@ module buhl_la_lane
   assign segment = position[11:6];
 
   always_ff @(posedge clk) begin
-    base_s2  <= EXP_BASE[segment];
-    slope_s2 <= EXP_SLOPE[segment][12:0];
-    frac_s2  <= position[5:0];
+    if (stage_load[1]) begin
+      base_s2  <= EXP_BASE[segment];
+      slope_s2 <= EXP_SLOPE[segment][12:0];
+      frac_s2  <= position[5:0];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -72,15 +77,19 @@ module buhl_la_lane
   logic [12:0] step_s3;
 
   always_ff @(posedge clk) begin
-    base_s3 <= base_s2;
-    step_s3 <= 13'((19'(slope_s2) * 19'(frac_s2)) >> 6);
+    if (stage_load[2]) begin
+      base_s3 <= base_s2;
+      step_s3 <= 13'((19'(slope_s2) * 19'(frac_s2)) >> 6);
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Stage 4: interpolate
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    value <= base_s3 - 16'(step_s3);
+    if (stage_load[3]) begin
+      value <= base_s3 - 16'(step_s3);
+    end
   end
 
 endmodule

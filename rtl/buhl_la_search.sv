@@ -44,6 +44,8 @@ module buhl_la_search #(
   output logic [1:0]           crossbar_rotation,
   output logic signed [16:0]   cal_shifted,
   output logic                 cal_load,
+  output logic [3:0]           lane_load,
+  output logic [1:0]           tree_load,
   output logic [LANES/4-1:0]   tree_word_valid,
   output logic [1:0]           tree_split,
   input  logic [19:0]          tree_sum_all,
@@ -233,11 +235,28 @@ module buhl_la_search #(
   logic [25:0]        up_thr;
   logic [25:0]        down_thr;
   logic [25:0]        start_thr;
+  logic [2:0]         table_count;
+  logic               table_enable;
+
+  // The table inputs change only at a launch. A turn of the three slots takes
+  // three cycles after it and the stages behind drain by themselves, so the
+  // table runs through set-up, as before, and for four cycles a candidate.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_count <= 3'd0;
+    end else if (launch) begin
+      table_count <= 3'd4;
+    end else if (table_count != 3'd0) begin
+      table_count <= table_count - 3'd1;
+    end
+  end
+
+  assign table_enable = (state == SETUP) || (table_count != 3'd0) || rst;
 
   buhl_la_search_table u_table (
     .clk          (clk),
     .rst          (rst),
-    .enable       (state == SETUP || state == RUN),
+    .enable       (table_enable),
     .tbl_cal      (tbl_cal),
     .tbl_thr      (tbl_thr),
     .stream       (stream),
@@ -351,7 +370,14 @@ module buhl_la_search #(
   assign crossbar_bank     = bank_line[CROSSBAR_DELAY];
   assign crossbar_rotation = rotation_line[CROSSBAR_DELAY];
   assign tree_word_valid   = word_line[TREE_DELAY];
+
   assign tree_split        = split_line[TREE_DELAY];
+
+  // Each lane and tree stage loads only while it takes a valid word, and
+  // holds while empty: the accumulators read nothing from an empty stage.
+  // These enables, like every clock gate, stay open in reset.
+  assign lane_load = valid_line[TREE_DELAY-1:CROSSBAR_DELAY+1] | {4{rst}};
+  assign tree_load = valid_line[ACC_DELAY-1:TREE_DELAY] | {2{rst}};
 
   // ---------------------------------------------------------------------------
   // Accumulators

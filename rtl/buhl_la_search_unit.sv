@@ -116,6 +116,8 @@ module buhl_la_search_unit #(
   logic [LANES*16-1:0]      lane_value;
   logic signed [16:0]       cal_shifted;
   logic                     cal_load;
+  logic [3:0]               lane_load;
+  logic [1:0]               tree_load;
   logic [W-1:0]             tree_word_valid;
   logic [1:0]               tree_split;
   logic [19:0]              tree_sum_all;
@@ -137,6 +139,7 @@ module buhl_la_search_unit #(
     buhl_la_lane u_lane (
       .clk         (gclk_search),
       .cal_load    (cal_load),
+      .stage_load  (lane_load),
       .sinr        (lane_sinr[16*l +: 16]),
       .cal_shifted (cal_shifted),
       .value       (lane_value[16*l +: 16])
@@ -149,6 +152,7 @@ module buhl_la_search_unit #(
     .clk        (gclk_search),
     .lane_value (lane_value),
     .word_valid (tree_word_valid),
+    .stage_load (tree_load),
     .split      (tree_split),
     .sum_all    (tree_sum_all),
     .sum_low    (tree_sum_low),
@@ -216,6 +220,8 @@ module buhl_la_search_unit #(
     .crossbar_rotation (crossbar_rotation),
     .cal_shifted       (cal_shifted),
     .cal_load          (cal_load),
+    .lane_load         (lane_load),
+    .tree_load         (tree_load),
     .tree_word_valid   (tree_word_valid),
     .tree_split        (tree_split),
     .tree_sum_all      (tree_sum_all),

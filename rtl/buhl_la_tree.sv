@@ -7,6 +7,7 @@ module buhl_la_tree #(
   input  logic                   clk,
   input  logic [LANES*16-1:0]    lane_value,
   input  logic [LANES/4-1:0]     word_valid,
+  input  logic [1:0]             stage_load,
   input  logic [1:0]             split,
   output logic [19:0]            sum_all,
   output logic [19:0]            sum_low,
@@ -24,17 +25,19 @@ module buhl_la_tree #(
   logic [1:0]  split_s1;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < W; i++) begin
-      if (word_valid[i]) begin
-        word_sum[i] <= 18'(lane_value[64*i +: 16])
-                     + 18'(lane_value[64*i+16 +: 16])
-                     + 18'(lane_value[64*i+32 +: 16])
-                     + 18'(lane_value[64*i+48 +: 16]);
-      end else begin
-        word_sum[i] <= 18'd0;
+    if (stage_load[0]) begin
+      for (int i = 0; i < W; i++) begin
+        if (word_valid[i]) begin
+          word_sum[i] <= 18'(lane_value[64*i +: 16])
+                       + 18'(lane_value[64*i+16 +: 16])
+                       + 18'(lane_value[64*i+32 +: 16])
+                       + 18'(lane_value[64*i+48 +: 16]);
+        end else begin
+          word_sum[i] <= 18'd0;
+        end
       end
+      split_s1 <= split;
     end
-    split_s1 <= split;
   end
 
   // ---------------------------------------------------------------------------
@@ -59,9 +62,11 @@ module buhl_la_tree #(
   end
 
   always_ff @(posedge clk) begin
-    sum_all  <= all_next;
-    sum_low  <= low_next;
-    sum_high <= high_next;
+    if (stage_load[1]) begin
+      sum_all  <= all_next;
+      sum_low  <= low_next;
+      sum_high <= high_next;
+    end
   end
 
 endmodule

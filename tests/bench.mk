@@ -89,7 +89,7 @@ WATCH_DIR     := $(BUILD)/clock_watch
 WATCH_FILES   := $(BENCH_FILES) tests/mutants/clock_watch_tb.sv
 WATCH_RUN     := $(shell python3 -c 'import json; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] if "test=workload" in run))')
 WATCH_MUTANTS := sinr_read_register sinr_macro_gate search_branch_gate front_branch_gate \
-                 search_cal_load
+                 search_cal_load search_lane_load search_tree_load search_table_enable
 
 .PHONY: clock_watch clock_watch_fails
 

@@ -106,18 +106,67 @@ module clock_watch_tb;
   // ===========================================================================
   // Search enables
   // ===========================================================================
-  // The lane calibration copy saves loads that change nothing, so an enable
-  // stuck at 1 changes no port. It may load only after a launch.
-  logic   launched;
-  longint enable_cycles = 0;
+  // Each enable below saves loads that nothing reads, so an enable stuck at 1
+  // changes no port. The lane and tree stages load only with a valid word,
+  // the lane calibration copies only after a launch, and the table turns
+  // only in set-up and in the cycles that a launch opens.
+  localparam int       TABLE_CYCLES = 4;
+  localparam bit [2:0] SEARCH_SETUP = 3'd3;
+  localparam bit [2:0] SEARCH_RUN   = 3'd4;
+  // New table values stand six edges after a launch.
+  localparam int       TABLE_SETTLE = 7;
+
+  logic [8:1] search_valid;
+  logic       launched;
+  int         since_launch = 1000;
+  logic [1:0] table_phase_before;
+  logic [2047:0] table_inputs;
+  logic [2047:0] table_inputs_before;
+  logic       running_before;
+  logic       setup_before;
+  longint     enable_cycles = 0;
+
+  logic [3:0] lane_load [12];
+
+  assign search_valid = bench.dut.u_search.u_search.valid_line[8:1];
+
+  // Everything that the table reads, which may change in set-up or a run
+  // only at a launch edge
+  assign table_inputs = {bench.dut.u_search.u_search.tbl_cal, bench.dut.u_search.u_search.tbl_thr,
+                         bench.dut.u_search.u_search.offset, bench.dut.u_search.u_search.stream,
+                         bench.dut.u_search.u_search.mcs, bench.dut.u_search.u_search.two_stream_ready,
+                         bench.dut.u_search.u_search.start1, bench.dut.u_search.u_search.start2};
+
+  for (genvar l = 0; l < 12; l++) begin : g_lane_load
+    assign lane_load[l] = bench.dut.u_search.g_lane[l].u_lane.stage_load;
+  end
 
   always @(negedge bench.clk) begin
     if (armed && !bench.dut.rst) begin
       enable_cycles++;
       if (bench.dut.u_search.cal_load && !launched)
         violation("lane calibration copy enabled without a launch");
+      for (int l = 0; l < 12; l++) begin
+        if (lane_load[l] != search_valid[6:3])
+          violation($sformatf("lane %0d stage enables %b with valid words %b", l, lane_load[l], search_valid[6:3]));
+      end
+      if (bench.dut.u_search.u_tree.stage_load != search_valid[8:7])
+        violation($sformatf("tree stage enables %b with valid words %b",
+                            bench.dut.u_search.u_tree.stage_load, search_valid[8:7]));
+      if (bench.dut.u_search.u_search.u_table.phase != table_phase_before && !setup_before &&
+          since_launch > TABLE_CYCLES + 1)
+        violation($sformatf("search table turned %0d cycles after a launch", since_launch));
+      if (table_inputs != table_inputs_before && running_before && !launched)
+        violation("search table inputs changed without a launch");
+      if (bench.dut.u_search.u_search.launch && since_launch < TABLE_SETTLE)
+        violation($sformatf("launch %0d cycles after the previous one", since_launch));
     end
-    launched = bench.dut.u_search.u_search.launch;
+    launched           = bench.dut.u_search.u_search.launch;
+    since_launch       = launched ? 1 : since_launch + 1;
+    table_phase_before = bench.dut.u_search.u_search.u_table.phase;
+    setup_before       = bench.dut.u_search.u_search.state == SEARCH_SETUP;
+    running_before     = setup_before || bench.dut.u_search.u_search.state == SEARCH_RUN;
+    table_inputs_before = table_inputs;
   end
 
   // ===========================================================================

@@ -73,6 +73,8 @@ module buhl_la_search_core #(
   logic [19:0]              tree_sum_low;
   logic [19:0]              tree_sum_high;
   logic                     cal_load;
+  logic [3:0]               lane_load;
+  logic [1:0]               tree_load;
 
   buhl_la_search #(
     .LANES (LANES)
@@ -132,6 +134,8 @@ module buhl_la_search_core #(
     .crossbar_rotation (crossbar_rotation),
     .cal_shifted       (cal_shifted),
     .cal_load          (cal_load),
+    .lane_load         (lane_load),
+    .tree_load         (tree_load),
     .tree_word_valid   (tree_word_valid),
     .tree_split        (tree_split),
     .tree_sum_all      (tree_sum_all),
@@ -154,6 +158,7 @@ module buhl_la_search_core #(
     buhl_la_lane u_lane (
       .clk         (clk),
       .cal_load    (cal_load),
+      .stage_load  (lane_load),
       .sinr        (lane_sinr[16*l +: 16]),
       .cal_shifted (cal_shifted),
       .value       (lane_value[16*l +: 16])
@@ -166,6 +171,7 @@ module buhl_la_search_core #(
     .clk        (clk),
     .lane_value (lane_value),
     .word_valid (tree_word_valid),
+    .stage_load (tree_load),
     .split      (tree_split),
     .sum_all    (tree_sum_all),
     .sum_low    (tree_sum_low),
