@@ -7,3 +7,10 @@
 proc clock_tree_bounds {skew slew} {
   list -max_skew $skew -max_slew $slew
 }
+
+# Weight of power against area in placement and repair: with 1 or more,
+# laypnr also prices the registers' clock pins and lines registers up along
+# their clock.
+proc power_weight {weight} {
+  set_opt_config -area_per_power $weight
+}

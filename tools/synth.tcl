@@ -2,9 +2,9 @@
 # synth.tcl : gatesyn synthesis of buhl_la at SS
 # =============================================================================
 
-# output folder, threads, sources
-lassign $argv out_dir threads
-set sources [lrange $argv 2 end]
+# output folder, threads, port activity of the workload, sources
+lassign $argv out_dir threads activity
+set sources [lrange $argv 3 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # -----------------------------------------------------------------------------
@@ -37,14 +37,18 @@ read_rtl -top buhl_la {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx2_ASAP7_75t_L
+# Up to 48 bits of one enable share a gate, and the tree buffers behind it,
+# so that fewer gates switch with the clock.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -max_bits 48
 
 read_sdc -read_dir /opt/signoff constraints/buhl_la_func.sdc
 
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+# Power is priced at ten times area, on the activity of the workload's run.
+read_activity -scope port_activity/bench/dut $activity
+synthesize -power 10 -stages $out_dir/stages
 write_hints $out_dir/hints
 
 report_results

@@ -14,8 +14,8 @@ SS_CELL_LIBS  := $(foreach flavour,LVT SLVT RVT,\
 # -----------------------------------------------------------------------------
 # Synthesis (gatesyn)
 # -----------------------------------------------------------------------------
-# $(1) output folder, $(2) sources
-synthesize = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) $(2) > $(1)/synth.log 2>&1 \
+# $(1) output folder, $(2) sources, $(3) port activity (VCD)
+synthesize = gatesyn tools/synth.tcl $(1) $(SYNTH_THREADS) $(3) $(2) > $(1)/synth.log 2>&1 \
              || { tail -20 $(1)/synth.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -28,6 +28,9 @@ layout     = $(layout_run) || { tail -20 $(2); exit 1; }
 # -----------------------------------------------------------------------------
 # Simulation (Poppy)
 # -----------------------------------------------------------------------------
+# the workload on the RTL, dumping the ports for synthesis: $(1) VCD, $(2) cell models, $(3) sources and plusargs
+port_activity = poppy sim --threads $(SYNTH_THREADS) --top port_activity --seed 1 --timescale 1ns/1ps \
+                -v $(2) $(3) +activity_vcd=$(1) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 # four states: $(1) top, $(2) seed, $(3) sources and options
 SIMULATE        = poppy sim --top $(1) --seed $(2) $(3)
 # the module of $(4) starts from drawn values instead of x
