@@ -50,15 +50,21 @@ foreach gate $branch_gates {
 # Clock trees
 # -----------------------------------------------------------------------------
 # Built at the slow corner. The skew bound leaves 30 ps of the 80 ps target
-# to routing, and the slew aim keeps the clock pins inside 60 ps.
+# to routing.
 #
 # Each macro clock pin stays on its own gate while the tree is built, and the
 # tree builder balances the pin, not the gate, with the registers. Taking the
 # pins off and putting them back after the tree left every macro clock one
 # gate delay (120 ps at SS) behind the registers and doubled the hold buffers.
+#
+# The largest buffers (BUFx16f, BUFx24) are left out and the slew aim is
+# 70 ps at SS, which read about 50 ps at the typical corner that sign-off
+# holds to 60 ps, for less tree power (runs/power_recovery.rst). An aim of
+# 80 ps read up to 86 ps there.
 set tree_skew 50
-set tree_slew 60
-clock_tree_synthesis {*}[clock_tree_bounds $tree_skew $tree_slew]
+set tree_slew 70
+set tree_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis {*}[clock_tree_bounds $tree_skew $tree_slew] -buf_list $tree_buffers
 report_cts -out_file $build_dir/cts_tree.rpt
 
 # -----------------------------------------------------------------------------

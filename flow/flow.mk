@@ -12,7 +12,7 @@ SDC_HELPER    := /opt/signoff/sdc.tcl
 LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl flow/hold_margin.sdc tools/layout_hooks.tcl $(SDC_FILES) $(SDC_HELPER) $(FLOW_SDC)
 SIGNOFF_CONFIG ?= signoff/buhl_la.toml
 
-.PHONY: synth floorplan place cts grt route eco gds picture scan_shift scan_shift_fails clock_skew clock_skew_fails signoff equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails flow_ci FORCE
+.PHONY: activity synth floorplan place cts grt route eco gds picture scan_shift scan_shift_fails clock_skew clock_skew_fails signoff equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails flow_ci FORCE
 .DELETE_ON_ERROR:
 
 # -----------------------------------------------------------------------------
@@ -42,16 +42,30 @@ refresh_stamp = $(strip $(shell mkdir -p $(@D)) $(file >$@.new,$(2)) \
 # $(1) command line of the stage
 stage_settings = FLOW_HOME $(FLOW_HOME)$(newline)command $(1)
 
+# Port activity of the workload on the RTL, which synthesis prices power by
+ACTIVITY_VCD     = $(FLOW_BUILD)/activity/ports.vcd
+ACTIVITY_RUN    := $(shell python3 -c 'import json; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] if "test=workload" in run))')
+ACTIVITY_FILES   = $(RTL_FILES) $(wildcard models/*.v) $(BENCH_FILES) flow/port_activity.sv
+activity_command = $(call port_activity,$(ACTIVITY_VCD),$(BENCH_CELLS),$(ACTIVITY_FILES) $(ACTIVITY_RUN) +period_ns=$(BENCH_PERIOD))
+
+activity: $(ACTIVITY_VCD)
+$(ACTIVITY_VCD): $(FLOW_BUILD)/activity/activity.stamp
+	@mkdir -p $(@D)
+	$(activity_command)
+
+$(FLOW_BUILD)/activity/activity.stamp: FORCE
+	+@$(call refresh_stamp,$(ACTIVITY_FILES) $(BENCH_CELLS),$(call stage_settings,$(activity_command)))
+
 # Synthesis
-synth_command = $(call synthesize,$(FLOW_BUILD)/synth,$(RTL_FILES))
+synth_command = $(call synthesize,$(FLOW_BUILD)/synth,$(RTL_FILES),$(ACTIVITY_VCD))
 
 synth: $(FLOW_BUILD)/synth/synth.v
-$(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/synth.stamp
+$(FLOW_BUILD)/synth/synth.v: $(ACTIVITY_VCD) $(FLOW_BUILD)/synth/synth.stamp
 	@mkdir -p $(@D)
 	$(synth_command)
 
-$(FLOW_BUILD)/synth/synth.stamp: FORCE
-	+@$(call refresh_stamp,$(RTL_FILES) $(SDC_FILES) $(SDC_HELPER) tools/synth.tcl,$(call stage_settings,$(synth_command)))
+$(FLOW_BUILD)/synth/synth.stamp: $(FLOW_BUILD)/activity/activity.stamp FORCE
+	+@$(call refresh_stamp,$(RTL_FILES) $(SDC_FILES) $(SDC_HELPER) tools/synth.tcl $<,$(call stage_settings,$(synth_command)))
 
 # Floorplan
 floorplan_command = $(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth/synth.v)

@@ -58,6 +58,9 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 source flow/checks.tcl
 source tools/layout_hooks.tcl
 
+# Placement and repair price power as well as area and period.
+power_weight 1
+
 # -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
