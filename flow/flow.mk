@@ -282,11 +282,12 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# A release starts from an empty build of the layout, views and checks, and
-# ends with sign-off's release bars, under which nothing may be pending.
+# A release starts from an empty build of the layout, views and checks,
+# records its figures in runs/signoff.csv, and ends with sign-off's release
+# bars, under which nothing may be pending.
 .PHONY: release
 release:
 	rm -rf $(FLOW_BUILD) $(VIEWS_DIR) $(CHECKS_DIR) $(BUILD)/signoff $(BUILD)/signoff_release
-	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff_release
