@@ -691,4 +691,215 @@ breakdown was not run on any other layout.
 9. Changes
 ==========
 
-This section is filled as changes land.
+9.1 Attempts
+------------
+
+Three attempts were made, each from the findings above. Every figure in
+the table below is the standard-cell power of the full-load window at TT
+from the idle check's report on a final layout with the flow's own
+extraction (``make check_idle_power`` with ``CHECK_SPEF`` set to the
+layout's ``final.spef``), the basis of 1.0's 21.86 mW. The trial layouts
+were built in their own folders from the RTL of the search enables. Up to
+attempt 3a that RTL also gated ``thr_compare`` (26 flops, later dropped
+because no test could see its enable stuck open), and every trial copied
+the calibration on ``read_start``. TT slew is the own clock-pin slew check
+at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed against the row above it
+     - Total (mW)
+     - Seq / comb / clock (mW)
+     - TT slew (ps)
+   * - release 1.0
+     - (``make views`` on 277c388)
+     - 21.86
+     - 9.31 / 8.51 / 4.04
+     - 41.9
+   * - attempt 1
+     - search enables (lane and tree stages, calibration copy, table window); hold margin on the macro pins
+     - 20.73
+     - 8.49 / 8.41 / 3.84
+     -
+   * - attempt 2a
+     - placement and repair priced for power (weight 1)
+     - 20.59
+     - 8.50 / 8.32 / 3.77
+     -
+   * - attempt 2b
+     - tree aimed at 80 ps at SS
+     - 20.52
+     -
+     - 86.6, fails
+   * - attempt 2c
+     - tree aimed at 80 ps, buffers BUFx4f to BUFx10 only
+     - 20.38
+     - 8.49 / 8.36 / 3.52
+     - 56.1
+   * - attempt 2d
+     - 2c and a power recovery pass at global route (``repair_timing -recover_power 100``)
+     - 20.42
+     - 8.50 / 8.40 / 3.52
+     -
+   * - attempt 2e
+     - 2a with buffers BUFx4f to BUFx10 at the stock aim of 60 ps
+     - 20.57
+     - 8.56 / 8.47 / 3.54
+     - 67.4, fails
+   * - attempt 3a
+     - 2c, synthesis at power weight 1 on the workload's ports, 48 bits a gate
+     - 19.85
+     - 8.51 / 8.16 / 3.18
+     - 85.5, fails
+   * - attempt 3b
+     - 3a without the port dump
+     - 20.28
+     - 8.48 / 8.31 / 3.50
+     -
+   * - attempt 3c
+     - 3a at weight 3
+     - 19.53
+     - 8.42 / 8.03 / 3.07
+     -
+   * - attempt 3d
+     - 3a with the stock tree
+     - 20.22
+     - 8.47 / 8.16 / 3.58
+     - 41.7
+   * - attempt 3e
+     - 3c with the stock tree
+     - 19.55
+     - 8.40 / 8.02 / 3.13
+     - 63.3, fails
+   * - attempt 3f
+     - weight 10 with the stock tree
+     - 19.75
+     - 8.39 / 8.18 / 3.19
+     - 53.0
+   * - attempt 3g
+     - 3c with the tree aimed at 70 ps and BUFx4f to BUFx12f
+     - 19.89
+     - 8.45 / 8.11 / 3.34
+     - 46.2
+   * - attempt 3h
+     - weight 10 with that tree (kept)
+     - 19.59
+     - 8.41 / 8.10 / 3.09
+     - 50.6
+   * - attempt 3i
+     - 3h with 32 bits a gate
+     - 19.62
+     - 8.39 / 8.00 / 3.24
+     - 52.9
+   * - release 1.1
+     - 3h on the committed RTL, the release run's layout
+     - 19.55
+     - 8.40 / 7.96 / 3.19
+     - 56.7
+
+Attempt 1 went at the cause found in section 5: the lanes and the tree
+ran in every cycle of the search branch, and the calibration copies and the
+table loaded in a few percent of their cycles. It took 5.2%. Attempt 2
+priced power in placement and repair and lightened the clock tree; the
+tree's slew at TT bounds it, and a recovery pass gained nothing. Attempt 3
+let synthesis price power on the workload's ports and merge up to 48 bits
+of an enable behind a gate, which cut the inferred gates from 614 to 355;
+it took the total to 10.4% below 1.0, and the tree of 3h keeps the clock
+pins within sign-off's limit.
+
+9.2 Release 1.1 against 1.0
+---------------------------
+
+``make power_breakdown`` on the layout of release 1.1, with sign-off's TT
+extraction as for 1.0 in sections 2 to 6, gives the figures below. Power is
+in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Change
+   * - standard cells
+     - 21.63
+     - 19.36
+     - -10.5%
+   * - sequential / combinational / clock
+     - 9.27 / 8.39 / 3.97
+     - 8.37 / 7.85 / 3.14
+     -
+   * - flop clock pins
+     - 6.02
+     - 5.27
+     - -12.4%
+   * - inferred gates (count)
+     - 1.53 (614)
+     - 1.06 (355)
+     - -31%
+   * - tree buffers (count)
+     - 2.41 (355)
+     - 2.02 (406)
+     - -16%
+   * - hold buffers (count)
+     - 0.51 (4,604)
+     - 0.49 (4,186)
+     - -4%
+   * - clocked flops per cycle
+     - 4,538.5
+     - 3,998.5
+     - -11.9%
+   * - front end
+     - 7.21
+     - 6.53
+     -
+   * - SINR unit
+     - 5.86
+     - 5.61
+     -
+   * - lanes
+     - 4.60
+     - 3.82
+     -
+   * - SINR banks, crossbar
+     - 1.68
+     - 1.54
+     -
+   * - search
+     - 1.47
+     - 1.16
+     -
+   * - tree, accumulators
+     - 0.48
+     - 0.45
+     -
+   * - sign-off's power check (macros 26.0 mW)
+     - 47.44
+     - 45.16
+     - -4.8%
+
+The lanes' stages are open in 84.9% of the cycles and load in about 80% of
+those; the table and the calibration copies left the largest groups. The
+hold buffers fell little: the margin at the flops went from 16/14/12 to
+8/6/6 ps and the scan-input buffers from 1,971 to 1,376, but the new netlist
+took more on functional D pins (1,229 against 982) and the macro pins' larger
+margin more there (629 against 572).
+
+9.3 What limits the rest
+------------------------
+
+The target, 18.6 mW in the project's report and 44.2 mW in sign-off's check,
+is missed by 0.95 mW. About 3,860 flops behind gates are clocked per cycle,
+and the largest groups load a new value in 80 to 100% of their open
+cycles: the lanes (84.9% open), the channel MACs and the SINR multipliers
+(96.9% open), the crossbar and the bank read words. Their clock pins take
+5.27 mW, which no gate can remove while the workload keeps them busy. The
+groups that still load in under half of their open cycles are the upper
+bits of the SINR accumulators and wide multipliers (``wide_acc``,
+``noise_acc``, ``gram_acc``, ``g_wide[*].u_mul.part_high``), whose enable is
+that of the whole word. Gating them by their data would put a comparison
+ahead of gates on paths with 30 to 75 ps of setup slack at SS, for at most
+about 0.5 mW; it was not tried. The combinational power is the data path's
+own, and a sizing recovery pass gained nothing (attempt 2d).

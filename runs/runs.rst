@@ -203,3 +203,13 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0
      - 10,845
      - re-close on the frozen outline
+   * - search enables, macro-pin hold margin, synthesis priced by the workload, lighter tree (release 1.1)
+     - 12
+     - sign-off
+     - +26.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 10,981
+     - power recovery; hold margin at the macro pins
