@@ -176,3 +176,99 @@ budget at 4 and 8 lanes, the candidate turnaround, the port budgets, the pin
 counts on each edge, idle power with leakage, static IR drop and the scan
 chains. The sizes that verification relies on are derived in the Buhl-LA
 specification, section 7.
+
+3. Release 1.1 clock plan
+=========================
+
+Release 1.1 added register enables in the search branch, merged up to 48
+bits of one enable behind a clock gate and changed the clock tree's buffers
+and slew aim (Buhl-LA specification, section 5.3). The changed plan was
+reviewed once by a reader with only the specification and a note of the
+changes, for skew and idle power at their limits, a gate stuck, scan shift
+through the new gates and the 17-cycle candidate turnaround. The findings
+are listed below with their outcome and the run that covers each, on the
+layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Finding
+     - Outcome
+     - Covered by
+   * - R14
+     - The four cycles of the table window after a launch looked shorter
+       than one turn of the slots and the three register stages behind it.
+     - Held as built. Only the slot counter and the first stage are in the
+       window; the later stages load on their own valid bits, which run
+       on, so all three slots stand six edges after a launch.
+     - ``clock_watch`` (table turns only in set-up and in the window); the
+       bench runs, which check every search result against the model
+   * - R15
+     - The table's inputs might change without a launch: the stream count,
+       the rating's thresholds, a commit or a late offset read.
+     - Held as built. The stream count and MCS change at a launch, the
+       rating takes its thresholds from search registers, a commit is
+       copied only at a boundary, and the offset is read before set-up.
+     - ``clock_watch``: the table's inputs change in set-up and in a run
+       only at a launch edge (workload run); ``test=ring`` for commits in
+       back-to-back traffic
+   * - R16
+     - No minimum spacing of launches is specified, and the window relies
+       on one.
+     - Risk checked. The table needs seven cycles from launch to launch.
+     - ``clock_watch`` asserts at least seven cycles on the workload run at
+       12 lanes; 20 MHz users at 4 and 8 lanes (``make lanes``,
+       ``test=random``) are not asserted
+   * - R17
+     - The table's phase counter and the held stages could leave unknown
+       values after reset.
+     - Held as built. The phase counter has a synchronous reset, and a
+       held stage is read only with its valid bit.
+     - ``check_reset_x`` on the RTL and the final netlist
+   * - R18
+     - A new gate stuck closed gives wrong totals and decisions.
+     - Functional fault, seen at the ports.
+     - the bench runs; sign-off's mutants
+   * - R19
+     - A new gate stuck open changes no port.
+     - Power-only fault.
+     - ``clock_watch``, which fails on ``search_cal_load``,
+       ``search_lane_load``, ``search_tree_load`` and
+       ``search_table_enable`` (``clock_watch_fails``)
+   * - R20
+     - The idle ratio rises as full-load power falls.
+     - Measured on the final layout.
+     - ``check_idle_power``: 2.9% (0.57 of 19.36 mW)
+   * - R21
+     - A slew aim of 70 ps at SS was read against the requirement to build
+       the tree for its limit at the slow corner.
+     - That rule applies where the constraints set a clock-path slew limit,
+       which these do not; sign-off's limit is 60 ps at the register clock
+       pins at TT. Every tree pin is measured at every corner and mode.
+     - ``check_clock_slew``: 56.7 ps at the clock pins at TT (sign-off 46.0 ps)
+   * - R22
+     - Deeper subtrees behind merged gates could raise skew and cut the
+       setup time of the gate enables.
+     - Measured on the final layout.
+     - sign-off, clocks and slack (gate enables are timed at SS): skew 28.9 ps (30.0 ps own), setup +26.4 ps
+   * - R23
+     - A merged or resized gate with its test enable tied off would stop a
+       chain in shift.
+     - Every gate takes ``scan_en``; a gate that did not would drop shift
+       edges.
+     - ``scan_shift`` through all 8 chains of the final netlist; sign-off
+       hold in shift mode at FF
+   * - R24
+     - Held stages could feed a consumer that reads them when not valid,
+       such as the subchannel sums at a 20 MHz user.
+     - Held as built. The subchannel sums and the candidate total are
+       written only on the accumulators' valid bit.
+     - the bench runs, including 20 MHz users in ``test=random`` and
+       ``make lanes``
+   * - R25
+     - The lanes' calibration copy must stand whenever the first stage
+       reads it.
+     - It keeps the value that a copy in every cycle gives.
+     - ``enable_proofs``

@@ -288,28 +288,28 @@ and clock gates left out).
      - Mean (ps)
    * - SS
      - ``clk``
-     - 202.5
-     - 244.4
-     - 225.6
+     - 211.3
+     - 241.4
+     - 231.0
    * - SS
      - ``ring_clk``
-     - 140.3
-     - 149.0
-     - 144.8
+     - 115.5
+     - 126.4
+     - 122.3
    * - FF
      - ``clk``
-     - 111.2
-     - 133.7
-     - 126.1
+     - 111.6
+     - 133.2
+     - 127.1
    * - FF
      - ``ring_clk``
-     - 75.8
-     - 86.9
-     - 82.5
+     - 63.4
+     - 74.4
+     - 71.1
 
 The registers at the ports lie close to the mean. Their spread is at most
-9.1 ps for ``chan_`` and ``dec_``, 18.4 ps for ``fb_`` and 25.6 ps for the
-scan ports of ``clk`` at SS, and at most 14.6 ps at FF.
+10.2 ps for ``chan_`` and ``dec_``, 11.9 ps for ``fb_`` and 12.7 ps for the
+scan ports of ``clk`` at SS, and at most 12.8 ps at FF.
 
 3.4 Port timing of the models
 -----------------------------
@@ -330,29 +330,29 @@ and late and early clock-to-output those of the outputs.
      - FF setup / hold margin (ps)
    * - ``chan_`` inputs
      - 360
-     - -69.8 / 152.9
-     - 346.5 / 64.7
-     - 416.6 / 30.6
+     - -14.5 / 139.5
+     - 285.9 / 83.5
+     - 393.7 / 37.3
    * - ``dec_tready``
      - 450
-     - 39.9 / 158.7
-     - 146.9 / 58.9
-     - 265.5 / 32.9
+     - 72.6 / 150.0
+     - 108.8 / 73.0
+     - 253.0 / 33.8
    * - ``fb_`` inputs
      - 400
-     - -20.0 / 136.4
-     - 256.7 / 81.2
-     - 360.9 / 34.9
+     - -26.7 / 144.4
+     - 258.1 / 78.6
+     - 357.4 / 39.9
    * - ``ring_`` inputs
      - 4,500
-     - 780.2 / 67.7
-     - 4,274.9 / 69.2
-     - 4,769.5 / 27.8
+     - 913.7 / 59.4
+     - 4,164.0 / 54.9
+     - 4,710.2 / 20.1
    * - ``scan_`` inputs (``clk``)
      - 445
-     - -4.5 / 129.9
-     - 196.2 / 87.7
-     - 310.0 / 39.5
+     - -13.0 / 141.4
+     - 199.3 / 81.6
+     - 312.6 / 30.1
 
 .. list-table::
    :header-rows: 1
@@ -364,32 +364,33 @@ and late and early clock-to-output those of the outputs.
      - FF setup / hold margin (ps)
    * - ``chan_tready``
      - 360
-     - 510.4 / 388.9
-     - 217.6 / 155.3
-     - 353.0 / 68.6
+     - 464.5 / 435.8
+     - 268.8 / 196.8
+     - 381.8 / 82.1
    * - ``dec_`` outputs
      - 450
-     - 466.9 / 353.8
-     - 171.0 / 120.2
-     - 297.3 / 56.8
+     - 478.1 / 350.1
+     - 165.2 / 111.1
+     - 293.7 / 51.3
    * - ``fb_ready``
      - 400
-     - 479.6 / 396.4
-     - 208.4 / 162.8
-     - 323.8 / 71.9
+     - 457.7 / 393.9
+     - 235.7 / 154.9
+     - 342.4 / 62.5
    * - ``ring_`` outputs
      - 4,500
-     - 494.1 / 274.3
-     - 4,850.7 / 121.4
-     - 5,044.8 / 52.1
+     - 456.3 / 248.6
+     - 4,866.1 / 118.2
+     - 5,043.4 / 50.4
    * - ``scan_out`` (``clk``)
      - 445
-     - 442.9 / 360.5
-     - 200.0 / 126.9
-     - 315.7 / 60.0
+     - 447.3 / 374.0
+     - 201.0 / 135.0
+     - 317.3 / 64.7
 
 Every margin is positive. The smallest is the ring inputs' hold at FF,
-27.8 ps. The models were written with no driving cell on the clock ports,
+20.1 ps (27.8 ps in release 1.0, whose ring tree was 23 ps later at SS).
+The models were written with no driving cell on the clock ports,
 so a parent's tree adds its own insertion delay on top.
 
 3.5 Drivers and loads
@@ -462,28 +463,29 @@ loads and slews at their pins, so they are estimates.
      - Full load (mW)
      - Idle (mW)
    * - sequential
-     - 9.31
+     - 8.40
      - 0.24
    * - combinational
-     - 8.51
-     - 0.04
+     - 7.96
+     - 0.03
    * - clock
-     - 4.04
-     - 0.28
+     - 3.19
+     - 0.30
    * - standard cells
-     - 21.86
-     - 0.56
+     - 19.55
+     - 0.57
    * - macros, power table
      - 15.60
      - 15.60
    * - block
-     - 37.46
-     - 16.16
+     - 35.15
+     - 16.17
 
-Idle standard-cell power is 2.6% of full load, and 98.54% of the flops
+Idle standard-cell power is 2.9% of full load, and 98.55% of the flops
 are behind clock gates. Sign-off's power check, which counts the macros by
-its own rule, gives 47.4 mW over the full-load window at TT, of which
-26.0 mW are the macros'.
+its own rule, gives 45.2 mW over the full-load window at TT, of which
+26.0 mW are the macros'. Release 1.0 took 21.86 mW of standard cells at
+full load by the same report and 47.4 mW by sign-off's check.
 
 The block's static IR drop at sign-off's full-load power is 0.90% (6.3 mV) per
 rail, from sources on its M8/M9 straps. The drop of the SoC grid up to those
@@ -493,8 +495,11 @@ block its share of the 2% limit.
 4.3 Halo and blockages
 ----------------------
 
-The LEF obstructs M1 to M7 over the whole die, pins included, and leaves
-M8 and M9 to the supply straps, so no SoC signal may cross the block. The
+The LEF obstructs M1 to M7 over the whole die but for a window at each
+signal pin on M4 and M5 (the pin and the layer's 0.024 um spacing on three
+sides, declared at minimum width), and leaves M8 and M9 to the supply
+straps, so no SoC signal may cross the block. Release 1.0's LEF covered the
+pins too. The
 SoC must keep a placement halo of 2.16 um on every side, which matches the
 block's own empty margin and keeps the SoC's taps and fill outside, and
 5 um on the west, east and north edges, which hold the signal pins, so that
@@ -519,10 +524,14 @@ held low in functional mode. The synchronizer stages are on no chain.
      - Clock
      - Flops
      - Polarity
-   * - 0 to 6
+   * - 0, 2, 4
      - ``clk``
      - 1,339 each
      - inverting
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 1,340 each
+     - non-inverting
    * - 7
      - ``ring_clk``
      - 1,264

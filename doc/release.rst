@@ -1,6 +1,9 @@
-=========================
-Buhl-LA release 1.0
-=========================
+================
+Buhl-LA releases
+================
+
+The hard macro ``buhl_la`` was released as 1.0, described in sections 1 to
+3, and as 1.1, which recovers standard-cell power (section 4).
 
 1. Contents
 ===========
@@ -75,12 +78,69 @@ must keep.
   signal pins. The abstract script asks for this outline
   (``-bloat_occupied_layers``), so a parent router reaches a pin only where
   it accepts a wire over an obstruction of the pin's own layer. Release 1.1
-  leaves a window at each pin (section 4.1).
+  leaves a window at each pin (section 4.3).
 
 4. Release 1.1
 ==============
 
-4.1 Abstract
+Release 1.1 recovers standard-cell power at the clock, outline, workload
+and targets of release 1.0, and fixes three findings of a read of 1.0's
+hand-off: the LEF covered its own pins, the README gave a cell count that
+no run measured, and the hold margin was raised at every endpoint for a
+cause at the SRAM macro pins. ``make release`` on commit 915ab29
+gave ``SIGNOFF PASS`` under the release bars; the README gives every target
+against 1.1's and 1.0's figures. The testbench of 1.0 is locked, so both
+releases are measured on the same stimulus.
+
+4.1 Changes
+-----------
+
+The changes are listed below with the commit of each. The power figures are
+standard cells at full load in the project's report (TT, flow extraction),
+from trial layouts until the last row, which is the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Power (mW)
+   * - release 1.0
+     - 8a8b849
+     - 21.86
+   * - hold margin on the macro pins only, 8/6/6 ps at the flops
+     - 2d34407
+     - (with the next two)
+   * - lanes copy the calibration only after a launch
+     - db9a1c0
+     - (with the next)
+   * - lane, tree and table stages of the search hold while empty
+     - 262716f
+     - 20.73
+   * - synthesis priced by the workload's ports, 48 bits a gate; placement and repair priced for power; tree of BUFx4f to BUFx12f aimed at 70 ps
+     - 0d3fcff, 23ac671
+     - 19.59
+   * - release 1.1
+     - 915ab29
+     - 19.55
+
+The 15% target (18.6 mW, and 44.2 mW in sign-off's power check) is missed
+by 0.95 mW. ``runs/power_recovery.rst`` records the three attempts and what
+limits the rest.
+
+4.2 Views
+---------
+
+Every committed view changed. The LEF has a window at each signal pin
+(section 4.3) and is 117 kB. The Liberty views follow the new netlist and
+tree: the clk latency is 231.0 ps at SS and 127.1 ps at FF (225.6 and
+126.1 ps in 1.0), and ring_clk's is 122.3 and 71.1 ps (144.8 and 82.5 ps).
+The smallest port margin is the ring inputs' hold at FF, 20.1 ps (27.8 ps).
+No pin moved. The chains hold 1,339 or 1,340 flops each on ``clk`` and
+1,264 on ``ring_clk``. The integration notes give the new power and IR
+drop.
+
+4.3 Abstract
 ------------
 
 The M4 and M5 obstructions of the abstract leave a window at each signal
@@ -102,3 +162,17 @@ side, with no violation and no open net (169 um of wire). Note that the
 router also reaches the pins of the 1.0 abstract without a violation,
 because it accepts a wire that lands on a pin under an obstruction of the
 same instance. ``check_lef_pins`` rejects that abstract.
+
+4.4 Weaknesses left
+-------------------
+
+- The power target of 1.1 is missed (section 4.1).
+- The lane, tree and table stages that hold while empty have no register
+  proof; the locked bench and ``make clock_watch`` carry them, and the
+  watch runs the workload only.
+- The own clock-pin slew reads 56.7 ps at TT, 3.3 ps under sign-off's
+  limit.
+- Hold at FF is +9.4 ps (13.6 ps in 1.0), now at flop endpoints; the
+  parent's flat timing may read hold inside the block a few picoseconds
+  worse, which the ECO's 4 ps allow for.
+- The weaknesses of 1.0 in section 3 stand, but for the LEF's pins.

@@ -438,7 +438,11 @@ registers that nothing reads at the time:
 - the threshold table turns through its three slots during set-up and for
   four cycles after each launch. One turn takes three cycles and its stages
   drain by themselves, so the values for the next candidate stand six cycles
-  after a launch, long before the candidate's plane read ends. Each macro clock has a gate of its own, enabled by the macro's chip
+  after a launch. The next launch follows a whole plane read and the
+  turnaround, at least seven cycles later, which ``make clock_watch``
+  checks on the workload run.
+
+Each macro clock has a gate of its own, enabled by the macro's chip
 enable. Every gate is forced open while its domain's synchronized reset is
 asserted, so that synchronous resets reach every flop, and every gate's test
 enable is ``scan_en``.
