@@ -178,6 +178,6 @@ worst paths of each stage are listed below.
 The crossbar-to-lane path is limited by logic, not wire: ten full adders of
 the lane's position compare take 660 ps, and its launch clock arrives 22 ps
 after the capture clock. It stays 17 ps clear of the block's worst path.
-The per-stage figures are from ``laypnr`` runs of ``scripts/bank_channel.tcl``
+The per-stage figures are from layout-tool runs of ``scripts/bank_channel.tcl``
 on each final database. The picture is no longer grey (every cell now takes
 a unit, see the README).
