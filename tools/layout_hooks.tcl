@@ -14,3 +14,8 @@ proc clock_tree_bounds {skew slew} {
 proc power_weight {weight} {
   set_opt_config -area_per_power $weight
 }
+
+# Opens, dead ends and rings in the routed metal, as a count.
+proc count_wiring_faults {} {
+  check_wiring
+}
