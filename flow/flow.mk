@@ -87,7 +87,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place.stamp
 	$(place_command)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/floorplan.stamp FORCE
-	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/place.tcl flow/chains.tcl flow/scan.tcl $<,$(call stage_settings,$(place_command)))
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/place.tcl flow/chains.tcl flow/scan.tcl flow/spares.tcl $<,$(call stage_settings,$(place_command)))
 
 # Clock trees
 cts_command = $(call layout,flow/cts.tcl,$(FLOW_BUILD)/cts.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/place.odb)

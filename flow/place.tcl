@@ -25,6 +25,13 @@ global_placement -timing_driven -density 0.60
 source flow/chains.tcl
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Placed once the units have settled, off the scan chains, and legalized
+# with the repairs below.
+source flow/spares.tcl
+
+# -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 # Every port that switches meets a buffer, not logic. scan_en is held by the

@@ -42,6 +42,8 @@ foreach {corner process} {ss SS ff FF} {
 # -----------------------------------------------------------------------------
 if {[info exists ::env(FLOW_DB)]} {
   read_db $::env(FLOW_DB)
+} elseif {[info exists ::env(FLOW_DEF)]} {
+  read_def $::env(FLOW_DEF)
 } else {
   read_verilog $::env(FLOW_NETLIST)
   link_design buhl_la

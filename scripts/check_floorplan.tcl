@@ -237,15 +237,41 @@ report "pin sides" $faults "$count signal pins on their edges, clk and rst_n at 
 # Scan flops
 # -----------------------------------------------------------------------------
 # Synchronizer stages stay plain, so that no chain ends on one.
+# Spare flops and their clock gates hold SE on a tie-low cell and stay off
+# the chains.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_enable [$block findNet scan_en]
 set faults {}
 set scan_flops {}
+set spare_flops 0
+set spare_gates 0
 set plain 0
 set gates 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
   set name [$cell getName]
-  if {[string match SDF* $master]} {
+  if {[string match spare_* $name] && [regexp {^(SDF|ICG)} $master]} {
+    if {![tied_low [$cell findITerm SE]]} {
+      lappend faults "spare $name has its SE off a tie-low cell"
+    }
+    if {[string match SDF* $master]} {
+      incr spare_flops
+    } else {
+      incr spare_gates
+    }
+  } elseif {[string match SDF* $master]} {
     lappend scan_flops $cell
     if {[buffered_source [[$cell findITerm SE] getNet]] ne $scan_enable} {
       lappend faults "$name has SE off scan_en"
@@ -272,7 +298,7 @@ foreach cell $cells {
 if {![llength $scan_flops]} {
   lappend faults "no scan flop"
 }
-report "scan flops" $faults "[llength $scan_flops] scan flops, $plain synchronizer flops left plain, $gates clock gates on scan_en"
+report "scan flops" $faults "[llength $scan_flops] scan flops, $plain synchronizer flops left plain, $gates clock gates on scan_en, $spare_flops spare flops and $spare_gates spare clock gates with SE tied low"
 
 # -----------------------------------------------------------------------------
 # Scan chains

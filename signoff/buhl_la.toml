@@ -5,10 +5,14 @@ include = "signoff/buhl_la.limits.toml"
 name = "buhl_la"
 design = "design.json"
 
+# -D flow=FOLDER judges a layout built in another folder
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth/synth.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -21,6 +21,7 @@ UNITS = [
     ("offsets",                    "#393b79", ("u_offsets.", "u_gate_feedback.")),
     ("ring station, staged table", "#d62728", ("u_station.", "u_staged.", "u_commit_ring.", "u_ring_reset.")),
     ("active table, commit",       "#9467bd", ("u_active.", "u_commit_core.", "u_gate_table.", "u_core_reset.")),
+    ("spare cells",                "#000000", ("spare_",)),
 ]
 MAX_ROUNDS      = 50
 SCAN_PINS       = {"SI", "SE"}
