@@ -8,10 +8,12 @@
 # one clock gate, which opens only while its domain's reset is asserted. A
 # tie-low enable would leave the flops unclocked to timing, because the
 # constant propagates through the gate.
-set spare_flavour  L
+# Control-unit spares are SLVT, because a late change there usually adds
+# logic to a register path that already met timing without it.
+set spare_flavour  {control SL datapath L}
 set spare_gate     ICGx1_ASAP7_75t_R
 set spare_flop     SDFHx1_ASAP7_75t_R
-set spare_tie      TIELOx1_ASAP7_75t_$spare_flavour
+set spare_tie      TIELOx1_ASAP7_75t_L
 set spare_logic {
   inv   INVx1   2
   buf   BUFx2   1
@@ -50,6 +52,10 @@ set spare_units {
   tree     clk      datapath {u_search.u_tree.}
 }
 set pitch        {control 14.0 datapath 26.0}
+set unit_class   {}
+foreach {unit clock class names} $spare_units {
+  dict set unit_class $unit $class
+}
 set min_clusters {control 4 datapath 1}
 
 set block [ord::get_db_block]
@@ -254,6 +260,7 @@ set tie_nets {}
 set logic_spares {}
 foreach site $sites {
   lassign $site x y unit clock
+  set flavour [dict get $spare_flavour [dict get $unit_class $unit]]
   dict incr cluster_of_unit $unit
   set prefix [format "spare_%s_%d" $unit [dict get $cluster_of_unit $unit]]
 
@@ -265,7 +272,7 @@ foreach site $sites {
 
   foreach {kind cell count} $spare_logic {
     for {set index 0} {$index < $count} {incr index} {
-      set inst [spare_inst ${cell}_ASAP7_75t_$spare_flavour ${prefix}_${kind}_$index $x $y]
+      set inst [spare_inst ${cell}_ASAP7_75t_$flavour ${prefix}_${kind}_$index $x $y]
       tie_inputs $inst $tie_net
       lappend logic_spares $inst
     }
@@ -286,7 +293,7 @@ dict for {unit flops} $spare_flops {
   set gate [spare_inst $spare_gate spare_${unit}_clock_gate $x $y]
   [$gate findITerm CLK] connect [dict get $clock_nets $clock]
   [$gate findITerm SE] connect $tie_net
-  set enable [spare_inst INVx1_ASAP7_75t_$spare_flavour spare_${unit}_enable $x $y]
+  set enable [spare_inst INVx1_ASAP7_75t_L spare_${unit}_enable $x $y]
   [$enable findITerm A] connect [dict get $reset_nets $clock]
   set enable_net [odb::dbNet_create $block spare_${unit}_gate_enable]
   [$enable findITerm Y] connect $enable_net
