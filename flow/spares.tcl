@@ -148,6 +148,11 @@ set bank_y0 [tcl::mathfunc::min {*}[lmap box $bank_boxes { lindex $box 1 }]]
 set bank_y1 [tcl::mathfunc::max {*}[lmap box $bank_boxes { lindex $box 3 }]]
 lappend keepouts [list $west_edge $bank_y0 $east_edge $bank_y1]
 
+# The crossbar's registers sit at both mouths of the channel, and each mouth
+# gets a cluster of its own just clear of the macro halos.
+set channel_x [expr {($west_edge + $east_edge) / 2}]
+set mouths [list [list $channel_x [expr {$bank_y0 - $halo - 3.0}]] [list $channel_x [expr {$bank_y1 + $halo + 3.0}]]]
+
 proc kept_out {x y} {
   foreach box $::keepouts {
     lassign $box x0 y0 x1 y1
@@ -172,10 +177,10 @@ proc owner_at {x y} {
 set sites {}
 foreach {unit clock class names} $spare_units {
   set step [dict get $pitch $class]
-  set unit_sites {}
+  set unit_sites [expr {$unit eq "crossbar" ? [lmap site $mouths { expr {[kept_out {*}$site] ? [continue] : $site} }] : {}}]
   for {set y [expr {$core_y0 + $step / 2}]} {$y < $core_y1} {set y [expr {$y + $step}]} {
     for {set x [expr {$core_x0 + $step / 2}]} {$x < $core_x1} {set x [expr {$x + $step}]} {
-      if {[owner_at $x $y] eq $unit && ![kept_out $x $y]} {
+      if {$unit ne "crossbar" && [owner_at $x $y] eq $unit && ![kept_out $x $y]} {
         lappend unit_sites [list $x $y]
       }
     }
