@@ -17,6 +17,10 @@ include scripts/checks/checks.mk
 include flow/views.mk
 include scripts/hold.mk
 include scripts/power/power.mk
+include eco/eco.mk
+include eco/route.mk
+include scripts/eco/compare.mk
+include scripts/eco/spares.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks

@@ -272,3 +272,131 @@ layout of release 1.1.
        reads it.
      - It keeps the value that a copy in every cycle gives.
      - ``enable_proofs``
+
+4. Release 1.2 spare cells and metal-only changes
+=================================================
+
+Release 1.2 added spare cells to the base layers and a flow for metal-only
+changes (Buhl-LA specification, sections 6.4 and 6.5). The plan was
+reviewed once by a reader with only the requirements, the plan and the
+specification, who worked a change that needs a flop, a change beside the
+SINR banks and in the lanes, hold on a long change net at FF, scan with a
+used spare flop and the clock-pin slew of a spare flop, and recomputed the
+counts and delays from the kit's timing views. The findings are listed
+below with their outcome and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - No.
+     - Severity
+     - Finding
+     - Outcome
+     - Covered by
+   * - R26
+     - high
+     - A used spare flop is never clocked after reset, because its unit's
+       spare gate opens only during reset.
+     - Specification 6.5 gives the recipe: the gate's enable takes the
+       reset or the unit's branch enable, and the register's enable goes
+       into D as a hold multiplexer.
+     - not run; the change of release 1.3 uses no flop
+   * - R27
+     - medium
+     - A used spare flop has no reset, so a held flag stays unknown
+       through reset.
+     - Specification 6.5: the synchronized reset goes into D, and the
+       four-state reset simulation runs on the changed netlist.
+     - not run; no flop used
+   * - R28
+     - medium
+     - Rewiring a spare gate's enable changes a cell of the clock tree,
+       which a frozen clock-tree check would reject.
+     - Specification 6.5: a change that uses a flop holds the base layers
+       but not the clock tree.
+     - the 1.3 configuration keeps ``clock_tree`` (no flop used) and its
+       frozen check passes
+   * - R29
+     - medium
+     - A used spare flop is on no chain, and restitching it also needs the
+       spare gate's test enable on ``scan_en``.
+     - Specification 6.5 lists the restitch steps. The coverage lost by
+       one unchained flop is about 0.02% of the faults.
+     - not run; no flop used
+   * - R30
+     - medium
+     - No spare lies within 28 um of the bank channel, and the crossbar's
+       one cluster is 58 to 67 um from the north macros (about 200 ps at
+       SS for a 60 um detour).
+     - Fixed: the crossbar gets a cluster just outside each mouth of the
+       channel instead of one on the datapath lattice.
+     - ``runs/spare_cells.rst`` (cluster places)
+   * - R31
+     - medium
+     - A 2:1 select across 16 bits needs an AO22 a bit, and a control
+       unit has eight.
+     - Kept: AO21s are faster than AO22s, and a select beyond eight bits
+       takes AO21 pairs or the inverting AO22s with an inverter.
+     - not run; the 1.3 change (a forced field) used 11 AO21-class gates of
+       the offsets' clusters
+   * - R32
+     - low
+     - A change with state in every lane needs 12 flops, and the lanes have
+       3.
+     - Specification 6.4 states that such a change is not planned as a
+       metal-only change.
+     - none
+   * - R33
+     - low
+     - The region table of specification 6.2 ended at 159 um, the plan's
+       width, not the frozen core's 167 um.
+     - Corrected.
+     - ``check_floorplan`` (outline)
+   * - R34
+     - low
+     - A change that rewires a macro input bypasses its hold buffers (the
+       pins need 63 ps with margin, a flop gives 26 to 43 ps at FF).
+     - Specification 6.5: a change alters the D of the flop ahead of a
+       macro pin, never the pin's net.
+     - sign-off, slack (hold at FF) on each change
+   * - R35
+     - low
+     - The spare count of the plan (834 at the review) did not add up from
+       clusters of 20 cells and 10 gates.
+     - The rest are the enable inverters that repair did not merge with
+       the design's own reset inverter. Release 1.2 has 42 clusters, 10
+       gates and 2 such inverters, 852 cells.
+     - ``runs/spare_cells.rst``
+   * - R36
+     - low
+     - A tie cell holds about 50 inputs, more than the 20 assumed.
+     - Within the block's fanout limit; specification 6.4 corrected.
+     - sign-off, electrical
+   * - R37
+     - holds
+     - Hold on a 30 to 60 um change net at FF: the driving flop's output
+       arrives after 43 to 62 ps against about 15 ps needed, and spare
+       buffers or a detour can add 17 to 30 ps.
+     - No change.
+     - sign-off, slack (hold at FF) on the 1.3 change
+   * - R38
+     - holds
+     - Clock-pin slew of a spare flop: an unbuffered spare gate would give
+       74 to 142 ps at TT over a unit's clusters; the tree builder buffers
+       below each gate.
+     - No change. The flops are timed although they are clocked only in
+       reset.
+     - sign-off, clocks; ``check_clock_slew`` (every clock pin at TT)
+   * - R39
+     - holds
+     - AND2, OR2, a 2:1 multiplexer, a constant one and a true flop output
+       are each built from the mix.
+     - No change.
+     - none
+   * - R40
+     - holds
+     - The spares leak about 1 to 10 uW, and the spare gates' clock pins
+       add about 11 uW.
+     - No change.
+     - ``runs/spare_cells.rst``; sign-off, power

@@ -508,7 +508,7 @@ The regions follow the data flow from west to east, as listed below.
      - SINR banks as two facing columns of three macros: bank 0 mirrored (pins east) at the west, bank 1 unmirrored (pins west) at the east, each column centred on the core's height. The 15.12 um channel between them holds the plane read flops, with the pin-side halos (1.50 um) and hold-buffer room (2.16 um) of both columns. The crossbar registers sit at its south mouth towards the lanes
    * - 103 to 140 um
      - lanes in two columns either side of the tree, broadcast registers for ``c'`` beside them, accumulators and search control at the tree's root
-   * - 140 to 159 um
+   * - 140 to 167 um
      - partial-sum macros at the tree's east side, rating and record, offset macro by the feedback pins, record queue by the east pins
    * - north strip
      - ring station and staged table under the ring pins, active table between them and the lanes
@@ -526,6 +526,132 @@ cross the macros' M4 supply pins, M7 connection straps, and an M8/M9 mesh
 whose straps are the block's supply pins. Static IR drop is at most 2% per
 rail, with the macros counted at 2.0 mW (128x64), 1.5 mW (64x64) and
 0.6 mW (64x21).
+
+6.4 Spare cells
+---------------
+
+From release 1.2 the base layers carry spare cells, so that a late
+functional change can be made in metal only. They are placed in clusters,
+each with one tie-low cell that holds every spare input, and every logic
+spare has its output open. A cluster contains the cells listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a late change
+   * - INVx1, BUFx2
+     - 2, 1
+     - polarity, fanout and long nets
+   * - NAND2x1, NOR2x1, NAND3x1, NOR3x1
+     - 1 each
+     - decodes and conditions
+   * - AO21x1, AO22x1
+     - 3, 2
+     - one bit of a field that is forced, masked or selected (an AO22 with
+       both B inputs joined serves as an AO21)
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - the same in the other polarity
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compares, parity and inverted status bits
+   * - SDFHx1 (scan flop)
+     - 1
+     - a new state or pipeline bit
+   * - TIELOx1
+     - 1
+     - holds the inputs of the cluster
+
+A change across one field of 13 to 16 bits typically needs one AO21-class
+gate a bit and a few shared decode gates, about 20 cells. The clusters are
+placed on a lattice over each unit's region, which is found after global
+placement from the unit's placed registers. Control units, where late
+changes are most likely, get a 14 um lattice and at least four clusters,
+that is at least 12 AO21, 8 AO22 and 16 inverting AO-class gates. These
+units are the offsets and feedback, the search control, the rating and
+record queue, the ring station and tables, and the active table and
+commit. The datapath units get a 26 um lattice, for small repairs only.
+No cluster is placed within 4 um of a macro, in the bank channel (its read
+flops and hold buffers fill it) or within 3 um of the core's edge. The
+crossbar's registers sit at both mouths of the channel, so the crossbar
+gets one cluster just outside each mouth instead of a lattice. A register
+in the middle of the channel is still about 30 um across a bank column or
+50 um along the channel from a spare (about 150 ps at SS). A change
+that needs state in every lane (12
+flops) is beyond the spares of the lanes and is not planned as a
+metal-only change. The control units' logic spares are SLVT, because a late
+change there adds logic to a register path that met timing without it; the
+datapath's are LVT, and the flops, gates and tie cells RVT or LVT.
+
+The spare flops of a unit share one clock gate whose enable is the unit's
+synchronized reset. The flops are therefore clocked for timing and load
+their tied-low D during reset, and draw no clock power in operation. A
+tie-low enable would make timing see them unclocked, because the constant
+passes through the gate. The flops and gates are left to the clock tree
+builder, which buffers below each gate to the clock-pin slew limit. The
+spare flops and gates hold SE low and are on no scan chain. The ring-domain
+units take ring_clk and the ring reset. Each tie-low cell holds about 50
+inputs of its cluster, within the block's fanout limit. The counts of
+release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 42 (offsets 4, search 6, rating 4, ring 6, tables 5, front end 6,
+       SINR unit 5, crossbar 2, lanes 3, tree 1)
+   * - spare cells
+     - 852: 42 clusters of 20, 10 clock gates and 2 enable inverters (the
+       other 8 were merged by repair with the design's own inverter of the
+       reset), 1.6% of the 53,116 placed cells (macros included, fill and
+       taps left out)
+   * - area
+     - 106.6 um2, 0.48% of the core
+   * - cost
+     - 6.2 uW of leakage at TT, the clock pins of 10 spare clock gates, and
+       utilization at the final layout from 49.5% to 50.1%
+
+The utilization at the floorplan (section 6.1) is taken before the spares
+are placed. The spares by unit and type, with their area and leakage, are
+listed in the spare-cell run record.
+
+6.5 Metal-only changes
+----------------------
+
+A metal-only change (ECO) is made on the final database of a released base
+and never rebuilds the base. Its RTL and testbench changes are patches that
+make applies to a copy of the sources, which is synthesized to give the
+netlist that the change must equal. The patch itself is a script that
+reconnects free spares, picked by query nearest to the cells that they
+join, between registers and nets that the base already has. It adds, moves,
+resizes or removes no cell. The changed nets lose their wiring and are
+routed in a scratch session in which every other net is held as fixed
+wiring, and their new wiring is spliced into the base's DEF, so no other
+net, clock trunk, M8 or M9 moves. The result is checked by the sign-off
+configuration of the change, whose frozen check holds the base layers,
+pins, outline, ports and clock tree, and by a comparison of its DEF and GDS
+with the base's, net by net and layer by layer. A later build of the base
+is compared with the digest recorded at its release before a change is
+applied.
+
+A change that uses a spare flop must also move the enable of its unit's
+spare clock gate from the reset alone to the reset or the unit's branch
+enable (an AO21 with both A inputs joined), and put the register's own
+enable into D as a hold multiplexer. The unit's other spare flops are then
+clocked too and keep loading zero. A flop that must be reset takes the
+synchronized reset into D, and the reset four-state simulation is run on
+the changed netlist. Such a change rewires a cell of the clock tree, so its
+frozen check holds the base layers but not the clock tree. A used spare
+flop is on no scan chain. Restitching it moves its SE to ``scan_en``, its
+SI to the QN of a chain flop of the same domain, that flop's successor to
+its QN, and the spare gate's SE to ``scan_en``, and updates the chain list.
+A change never rewires the net of a macro input, whose hold buffers would be
+bypassed (the pins need 50 ps of hold); it changes the D of the flop ahead
+of the pin instead.
 
 7. Sizes and margins
 ====================

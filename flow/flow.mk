@@ -267,7 +267,7 @@ worst_paths:
 # with them. The sign-off command then runs whole and the project's own
 # checks after it, on the layout that sign-off judged even if a source
 # changes meanwhile. Any failure fails the target, once all have run.
-SIGNOFF_CHECKS := check_floorplan scan_shift clock_skew own_checks clock_watch mutant_proofs enable_proofs
+SIGNOFF_CHECKS := check_floorplan scan_shift clock_skew own_checks clock_watch mutant_proofs enable_proofs check_base_digest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

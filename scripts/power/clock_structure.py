@@ -409,10 +409,12 @@ def main():
             entry["domain"] = args.clocks[domain_of[cell]]
             entry["gate"] = names[gate_above[cell]] if gate_above[cell] is not None else None
         if cell_class == "flop":
+            # A spare flop keeps its output open and is not watched.
             output = "QN" if (cell, "QN") in net_of_pin else "Q"
-            if (cell, output) not in net_of_pin:
+            if (cell, output) in net_of_pin:
+                flop_nets[names[cell]] = net_of_pin[(cell, output)]
+            elif not names[cell].startswith("spare_"):
                 fail(f"flop {names[cell]} drives no net")
-            flop_nets[names[cell]] = net_of_pin[(cell, output)]
         cells[names[cell]] = entry
 
     structure = {
@@ -441,6 +443,9 @@ def main():
         monitored.append({"name": f"{gate or 'ungated'} {register}", "gate": gate or None, "register": register,
                           "clock_net": gates[gate]["clock_net"] if gate else None, "root": domain,
                           "flops": sorted(members)})
+    for group in monitored:
+        group["flops"] = [flop for flop in group["flops"] if flop in flop_nets]
+    monitored = [group for group in monitored if group["flops"]]
     for group in monitored:
         group["nets"] = [flop_nets[flop] for flop in group["flops"]]
     structure["groups"] = [{key: group[key] for key in ("name", "gate", "register", "root", "flops")}
