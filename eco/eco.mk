@@ -104,14 +104,23 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/stream.py
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_SIGNOFF_FLAGS ?=
 
-.PHONY: eco_views eco_lef_unchanged eco_build eco_signoff
+.PHONY: eco_views eco_lef_unchanged eco_lef_unchanged_fails eco_build eco_signoff
 
 eco_views: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS)
+	$(MAKE) --no-print-directory views FLOW_BUILD=$(abspath $(ECO_DIR)) VIEWS_DIR=$(ECO_VIEWS)
 
-# A metal-only revision keeps the abstract of its base.
-eco_lef_unchanged: eco_views
-	cmp $(VIEWS_DIR)/buhl_la.lef $(ECO_VIEWS)/buhl_la.lef && echo "PASS eco LEF equals the base's"
+# A metal-only revision keeps the abstract of its base. The ECO's database
+# is read from its DEF, which lists the supply pins first, so the order of
+# the pins may differ.
+eco_lef_unchanged:
+	python3 scripts/eco/lef_compare.py $(VIEWS_DIR)/buhl_la.lef $(ECO_VIEWS)/buhl_la.lef
+
+# A copy of the abstract with one pin shape moved must fail.
+eco_lef_unchanged_fails:
+	@mkdir -p $(ECO_DIR)/check_bad
+	awk '!done && /^ +RECT / { $$2 = $$2 + 0.054; done = 1 } { print }' $(ECO_VIEWS)/buhl_la.lef > $(ECO_DIR)/check_bad/moved_pin.lef
+	! cmp -s $(ECO_VIEWS)/buhl_la.lef $(ECO_DIR)/check_bad/moved_pin.lef
+	! python3 scripts/eco/lef_compare.py $(VIEWS_DIR)/buhl_la.lef $(ECO_DIR)/check_bad/moved_pin.lef
 
 eco_build: eco_synth eco_views
 	$(MAKE) --no-print-directory layout_diff ECO_BUILD=$(ECO_DIR)
@@ -132,7 +141,8 @@ ECO_SPEF = $(if $(wildcard $(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG)))/
 .PHONY: eco_checks eco_own_checks
 eco_own_checks: $(ECO_DIR)/final.gds
 	cp $(BASE_BUILD)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
-	$(MAKE) --no-print-directory -o $(ECO_DIR)/place.odb -o $(ECO_DIR)/final.odb scan_shift clock_skew FLOW_BUILD=$(ECO_DIR)
+	$(MAKE) --no-print-directory -o $(abspath $(ECO_DIR))/place.odb -o $(abspath $(ECO_DIR))/final.odb scan_shift clock_skew \
+	  FLOW_BUILD=$(abspath $(ECO_DIR))
 	$(MAKE) --no-print-directory own_checks CHECK_FLOW=$(ECO_DIR) CHECK_FLOORPLAN=$(BASE_BUILD)/floorplan.odb \
 	  CHECKS_DIR=$(ECO_DIR)/checks CHECK_SPEF='$(ECO_SPEF)' CHECK_RTL="$(ECO_RTL_FILES)"
 

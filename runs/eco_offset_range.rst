@@ -1,0 +1,166 @@
+===========================================
+Offset range ECO of release 1.3, metal only
+===========================================
+
+Release 1.3 limits the user's offset to -2048 and 2047 (Buhl-LA
+interface, section 4) by a metal-only ECO on the base layers of release
+1.2. The RTL change (``eco/rtl.patch``) touches the offsets unit only, and
+``eco/offset_range.tcl`` makes it on the base's final database with spare
+cells of the offsets unit's four clusters.
+
+1. Patch
+========
+
+For an ACK, a NACK or op 2 the new 13-bit result follows from the old one:
+where its bits 12 and 11 are 01 (above 2047) it becomes 2047, where they are
+10 (below -2048) it becomes -2048, and otherwise it stays. The patch
+therefore sits between the old result and the two registers that take it,
+``recent_word[0]`` and ``port_wdata``, bits 11 to 0 (bit 12 never changes).
+The script finds these registers, the ``modify_op`` registers and the
+drivers of the ``port_wdata`` D pins by query, and checks the drivers'
+structure before it changes anything.
+
+- One OAI21 and one inverter decode the op (ACK, NACK or op 2).
+- Bit 12 takes a buffer and bit 11 two inverters, because their drivers are
+  an AOI21x1 and a NAND2x1 of the base.
+- The decodes ``over`` (NOR3) and ``under_n`` (NAND3) are copied for each
+  quarter of the bits, so that each drives four to six inputs.
+- Each of bits 10 to 0 of ``recent_word[0]`` takes an AO21 of the old bit,
+  ``under_n`` and ``over``; bit 11 takes an AO22 that selects bit 12 when
+  the op is limited.
+- Seven ``port_wdata`` bits come from an AND2 of the old bit and the walk's
+  complement, whose input moves to the new bit. The other five come from a
+  NOR2 or AOI21 of the old bit's complement and the walk, whose inputs move
+  to the new bit's complement (an AOI21 each, an AOI22 for bit 11).
+
+The spares used are listed below (``make eco_spare_report``). All are SLVT
+spares of the offsets unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - Clusters
+   * - AO21x1
+     - 11
+     - all four
+   * - AO22x1
+     - 1
+     - 4
+   * - AOI21x1
+     - 4
+     - 1 to 4
+   * - AOI22x1
+     - 1
+     - 3
+   * - NAND3x1, NOR3x1
+     - 4 each
+     - all four
+   * - INVx1
+     - 3
+     - 3, 4
+   * - BUFx2
+     - 1
+     - 2
+   * - OAI21x1
+     - 1
+     - 2
+   * - total
+     - 30 of 798 logic spares and flops
+     -
+
+The offsets unit keeps 42 of its 72 logic spares and its four flops; no
+NAND3, NOR3 or AOI21 of the unit is left, and 768 spares stay free in the
+block.
+
+2. Routing and what changed
+===========================
+
+The 59 nets whose connections changed lost their wiring and were routed in
+a scratch session with every other net held as special wiring (0 routing
+violations, 0 antenna violations, 0 wiring faults on the spliced layout).
+``make layout_diff`` compares the ECO's DEF and GDS with the base's: 59 nets
+rewired (30 new, 25 of the base and the tie nets of the four clusters),
+119.6 um of their wiring replaced by 403.1 um, no cell, pin or supply net
+changed. The masks that changed are listed below; M8, M9 and every layer
+below M1 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes added
+     - Shapes removed
+   * - M1 (via landings on cell pins)
+     - 138
+     - 110
+   * - V1, M2
+     - 138, 624
+     - 110, 464
+   * - V2, M3
+     - 231, 718
+     - 130, 261
+   * - V3, M4
+     - 200, 660
+     - 17, 28
+   * - V4, M5
+     - 193, 446
+     - 0, 0
+   * - V5, M6
+     - 56, 127
+     - 0, 0
+   * - V6, M7
+     - 25, 38
+     - 0, 0
+
+The router climbed to M5 to M7 for much of the new wiring, because the held
+wiring fills M2 to M4 around the spare clusters. Sign-off's frozen check
+agrees: cells added, removed, resized and moved 0, nets rerouted 59, base
+layers, pins, pin order, outline, ports, clock tree, V7, M8, V8 and M9
+unchanged.
+
+3. Timing
+=========
+
+The flow's extraction gives the patched registers' slack below; sign-off's
+worst paths of the whole block lie elsewhere and are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.2
+     - ECO 1.3
+   * - worst setup at the patched D pins, SS (flow)
+     - +198.8 ps
+     - +19.9 ps (``port_wdata[6]``)
+   * - worst hold at the patched D pins, FF (flow)
+     - +42.8 ps
+     - +58.4 ps
+   * - worst setup, SS (sign-off)
+     - +28.9 ps
+     - +28.9 ps
+   * - worst hold, FF (sign-off)
+     - +9.5 ps
+     - +9.5 ps
+   * - clock-pin slew at TT (sign-off)
+     - 44.2 ps
+     - 44.2 ps
+   * - core-clock skew (sign-off)
+     - 27.8 ps
+     - 28.8 ps
+
+The patch costs about 180 ps on the longest patched path, most of it in
+the decodes of the late bits 12 and 11. The same patch with LVT spares left
+these paths at -6.3 ps on another build of the base, which is why the
+control units' spares are SLVT.
+
+4. Not checked
+==============
+
+- Sign-off's routing check holds nets with a non-default rule (the clock
+  trunks) to the LEF's spacing, not to the rule's; the new wires are held
+  to the same.
+- The flow's timing of the patched endpoints is reported above; sign-off
+  reports the block's worst paths only.
