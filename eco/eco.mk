@@ -19,9 +19,9 @@ ECO_CONFIG   ?=
 # -----------------------------------------------------------------------------
 # Patched sources
 # -----------------------------------------------------------------------------
-# The sources are copied and patched afresh each time, and a file under
-# $(ECO_SRC) is replaced only when its content changes, so later stages see
-# the dates of real changes. design.json's paths are rewritten to the copy.
+# The sources are copied and patched afresh each time; the later stages
+# key on their content, not their dates. design.json's paths are rewritten
+# to the copy.
 eco_source:
 	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
 	@cp -r rtl tb models design.json $(ECO_DIR)/src.new/
@@ -30,7 +30,7 @@ eco_source:
 	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch || exit 1; \
 	done
 	@python3 eco/design_json.py $(ECO_DIR)/src.new/design.json $(ECO_SRC)
-	@mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_DIR)/src.new
+	@rm -rf $(ECO_SRC) && mv $(ECO_DIR)/src.new $(ECO_SRC)
 	@echo "eco_source: $(ECO_SRC) from $(ECO_PATCHES)"
 
 # -----------------------------------------------------------------------------
