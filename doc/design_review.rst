@@ -371,7 +371,9 @@ below with their outcome and the run that covers each.
    * - R36
      - low
      - A tie cell holds about 50 inputs, more than the 20 assumed.
-     - Within the block's fanout limit; specification 6.4 corrected.
+     - Neither the Liberty views nor the constraints limit fanout, and the
+       tie nets meet the capacitance and slew limits; specification 6.4
+       corrected.
      - sign-off, electrical
    * - R37
      - holds

@@ -575,3 +575,24 @@ The SRAM macros have typical-only Liberty models, whose arcs carry a 10%
 derate. Figures that rest on them, which include every path through a
 macro, the macros' leakage in the models and the power reports, are
 estimates.
+
+From release 1.3 the hand-off views are those of the ECO's layout: the
+Liberty and SDC in ``eco/views/`` and the GDS, netlist and SPEF that ``make
+eco_views`` writes to ``build/eco/views/``. The LEF in ``eco/views/`` is
+identical to release 1.2's, and ``views/`` keeps the views of the 1.2 base.
+
+7. Metal-only revisions
+=======================
+
+The base layers of release 1.2 carry 852 spare cells (Buhl-LA
+specification, section 6.4), so a later functional change can be made in
+metal only, as release 1.3 was. Such a revision reconnects spares and
+reroutes the changed nets on M2 to M7, with their vias and the via landings
+on the cells' M1 pins. It never changes the cells, fill, wells, implants or
+any layer below M1, and never M8, M9 or the vias on either side of M8, so
+the supply mesh and the block's pins stay as they are. The masks that a
+metal-only revision changes are M1 to M7 and V1 to V6 at most; the release
+notes list those that each revision changed. The abstract, the pins, the
+supply connections, the halo and the power figures stay those of the base;
+the Liberty models are rewritten from the revised layout and differ only on
+arcs through the changed nets.

@@ -370,8 +370,13 @@ A report is one 32-bit word on ``fb_data``, taken when ``fb_valid`` and
      - ignored
 
 An ACK adds the up step of the active table to the user's offset and a NACK
-subtracts the down step, both saturating at -4096 and 4095. Op 2 replaces the
-offset, and op 3 replaces both start MCS fields and keeps the offset.
+subtracts the down step, both limited to -2048 and 2047 (8 log2 units either
+way). Op 2 replaces the offset with its value limited to the same range, and
+op 3 replaces both start MCS fields and keeps the offset. The offset field
+of the record keeps its 13 bits. The range was -4096 to 4095, with op 2
+unlimited, up to release 1.2; release 1.3 changed it by a metal-only ECO, so
+that a long run of NACKs cannot move a user's search start more than 8 log2
+units from its measured SINR.
 
 ``fb_ready`` is low in core reset, during the clearing walk, until the first
 commit after a core reset has completed, and while the report buffer is

@@ -226,7 +226,10 @@ at user start and the start-MCS write-back share the single port through
 one read-modify-write pipeline with same-address forwarding. The search
 reads before the write-back, and a report can be taken between them. After
 a core reset a 64-cycle walk writes zero to every address before
-``fb_ready`` or ``chan_tready`` rise.
+``fb_ready`` or ``chan_tready`` rise. An ACK, a NACK and op 2 limit the
+offset to -2048 and 2047 (8 log2 units either way). Up to release 1.2 the
+limits were -4096 and 4095 and op 2 was unlimited; release 1.3 changed them
+by a metal-only ECO (section 6.5).
 
 2.11 Register ring, commit and active table
 -------------------------------------------
@@ -593,7 +596,8 @@ passes through the gate. The flops and gates are left to the clock tree
 builder, which buffers below each gate to the clock-pin slew limit. The
 spare flops and gates hold SE low and are on no scan chain. The ring-domain
 units take ring_clk and the ring reset. Each tie-low cell holds about 50
-inputs of its cluster, within the block's fanout limit. The counts of
+inputs of its cluster; neither the Liberty views nor the constraints limit
+fanout, and the tie nets meet the capacitance and slew limits. The counts of
 release 1.2 are listed below.
 
 .. list-table::

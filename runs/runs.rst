@@ -213,3 +213,63 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0
      - 10,981
      - power recovery; hold margin at the macro pins
+   * - spare clusters, LVT, one crossbar cluster (``build/flow12b``)
+     - 12
+     - sign-off (record miss only)
+     - +28.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,106
+     - spare cells (``runs/spare_cells.rst``)
+   * - offset-range patch on that base, LVT spares
+     - 12
+     - eco
+     - -6.3
+     - -
+     - +9.1
+     - 0
+     - 0
+     - 11,106
+     - ``runs/eco_offset_range.rst``
+   * - LVT spares, a cluster at each mouth of the bank channel (``build/flow12c``); patch on it at -69.7 ps
+     - 12
+     - eco
+     - +17.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 11,114
+     - design review R30
+   * - SLVT spares in the control units (``build/flow12d``); patch on it at +43.0 ps
+     - 12
+     - eco
+     - +23.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,112
+     - ``runs/eco_offset_range.rst``
+   * - SLVT control spares and both channel mouths (release 1.2)
+     - 12
+     - sign-off (pass)
+     - +28.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,117
+     - ``runs/spare_cells.rst``
+   * - offset-range ECO, metal only, on release 1.2 (release 1.3)
+     - 12
+     - sign-off
+     - +28.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,117
+     - ``runs/eco_offset_range.rst``
