@@ -21,6 +21,7 @@ include eco/eco.mk
 include eco/route.mk
 include scripts/eco/compare.mk
 include scripts/eco/spares.mk
+include scripts/eco/drc.mk
 
 # -----------------------------------------------------------------------------
 # Landing checks

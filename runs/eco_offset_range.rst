@@ -33,8 +33,9 @@ structure before it changes anything.
   NOR2 or AOI21 of the old bit's complement and the walk, whose inputs move
   to the new bit's complement (an AOI21 each, an AOI22 for bit 11).
 
-The spares used are listed below (``make eco_spare_report``). All are SLVT
-spares of the offsets unit.
+The spares used are listed below (``make eco_spare_report``, whose whole
+report is ``runs/eco_spares_used.rst``). All are SLVT spares of the offsets
+unit.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,8 @@ block.
 The 59 nets whose connections changed lost their wiring and were routed in
 a scratch session with every other net held as special wiring (0 routing
 violations, 0 antenna violations, 0 wiring faults on the spliced layout).
-``make layout_diff`` compares the ECO's DEF and GDS with the base's: 59 nets
+``make layout_diff`` compares the ECO's DEF and GDS with the base's
+(``runs/eco_layout_diff.txt`` lists every net with its length and layers): 59 nets
 rewired (30 new, 25 of the base and the tie nets of the four clusters),
 119.6 um of their wiring replaced by 403.1 um, no cell, pin or supply net
 changed. The masks that changed are listed below; M8, M9 and every layer
@@ -156,7 +158,45 @@ the decodes of the late bits 12 and 11. The same patch with LVT spares left
 these paths at -6.3 ps on another build of the base, which is why the
 control units' spares are SLVT.
 
-4. Not checked
+4. DRC where the metal changed
+==============================
+
+Sign-off's DRC checks 51 of the die's 252 windows in a run, drawn by its
+seed. The ECO's changed nets cross four windows (tiles 14,2, 14,3, 15,2 and
+15,3 of the 18 x 14 grid, x 133.4 to 152.4 um, y 19.6 to 39.2 um). The
+default draw of the ECO's sign-off run covers none of them, so further
+seeds were drawn: ``make eco_drc_seeds`` runs ``signoff run
+signoff/buhl_la_eco.toml --only drc --seed S`` for seeds 1, 4 and 5 and
+checks that their windows cover every tile that a changed net crosses
+(``scripts/eco/drc_windows.py``, which reads each run's window files and
+report). Seeds 1 to 6 were probed for their draws; no single seed drew
+more than two of the four tiles, and only seed 5 drew tile 14,2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Changed nets
+     - Drawn by seed
+   * - 14,2
+     - 18
+     - 5
+   * - 14,3
+     - 1
+     - 4
+   * - 15,2
+     - 57
+     - 4
+   * - 15,3
+     - 17
+     - 1
+
+Each of the three runs passed (0 violations of a judged rule, 51 windows).
+The draw is weighted by the layout's wiring, so the seeds hold for this
+layout only; the cover check compares the DEF that each run judged with the
+one whose nets it lists.
+
+5. Not checked
 ==============
 
 - Sign-off's routing check holds nets with a non-default rule (the clock

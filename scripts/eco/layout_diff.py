@@ -353,7 +353,8 @@ def section(out, title, header, rows, limit):
         return
     shown = [tuple(str(value) for value in header)]
     shown += [tuple(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row) for row in rows[:limit]]
-    widths = [max(len(row[column]) for row in shown) for column in range(len(header) - 1)]
+    # a long list of pins overflows its column instead of widening it
+    widths = [min(max(len(row[column]) for row in shown), 40) for column in range(len(header) - 1)]
     for row in shown:
         out.append(("  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[-1]).rstrip())
     if len(rows) > limit:
