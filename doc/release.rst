@@ -3,7 +3,9 @@ Buhl-LA releases
 ================
 
 The hard macro ``buhl_la`` was released as 1.0, described in sections 1 to
-3, and as 1.1, which recovers standard-cell power (section 4).
+3, as 1.1, which recovers standard-cell power (section 4), as 1.2, whose
+base layers carry spare cells (section 5), and as 1.3, which changes the
+offset range in metal only (section 6).
 
 1. Contents
 ===========
@@ -176,3 +178,109 @@ same instance. ``check_lef_pins`` rejects that abstract.
   parent's flat timing may read hold inside the block a few picoseconds
   worse, which the ECO's 4 ps allow for.
 - The weaknesses of 1.0 in section 3 stand, but for the LEF's pins.
+
+5. Release 1.2
+==============
+
+Release 1.2 puts spare cells into the base layers of release 1.1, so that a
+late functional change can be made in metal only, and adds the flow for such
+a change. The RTL, testbench, clock, outline, workload and targets are those
+of release 1.1. The spare plan is section 6.4 of the Buhl-LA specification
+and the metal-only flow section 6.5; ``runs/spare_cells.rst`` lists the
+spares by unit and type with their area and leakage, and
+``runs/eco_rehearsal.rst`` the flow's rehearsal on two trial changes.
+
+5.1 Changes
+-----------
+
+- 42 spare clusters of 18 logic cells, a scan flop and a tie cell, placed
+  after global placement on a 14 um lattice over the control units (at
+  least four clusters each) and a 26 um lattice over the datapath, one at
+  each mouth of the bank channel, 852 cells in all with the spare flops'
+  clock gates. The control units' logic spares are SLVT.
+- The spare flops of a unit share a clock gate that opens only during
+  reset; they are on no scan chain. ``check_floorplan`` holds them and
+  their gates to SE on a tie cell.
+- A digest of the base layers (``runs/base_digest``): every cell's name,
+  master, place and orientation, the fill by row, a hash of each GDS layer
+  and the tool versions. ``make signoff`` compares every build of the base
+  with it (``check_base_digest``).
+- The metal-only ECO flow in ``eco/``: patched sources under the build
+  folder, synthesis of the patched RTL, a patch script on the base's final
+  database, routing of the changed nets with every other net held, and a
+  comparison of the ECO's DEF and GDS with the base's (``layout_diff``).
+
+5.2 Figures against release 1.1
+-------------------------------
+
+Every target of 1.1 holds; the README gives each against 1.1's figure.
+Power rises by 0.24 mW in sign-off's power check (45.16 to 45.40 mW). The
+spares' own share is their leakage, 6.2 uW at TT, and the clock pins of the
+10 spare clock gates; the rest follows from the placement, clock tree and
+repair of the base being built anew around the spares, and is within the
+spread between builds. The spare flops are behind clock gates and are
+counted among the gated flops (98.55%, 10,539 of 10,694 with the 41 spare
+flops).
+
+5.3 Weaknesses left
+-------------------
+
+- A change that uses a spare flop must rewire its unit's spare clock gate,
+  put the register's enable and any reset into D, and restitch a chain if
+  the flop is to be scan-tested (specification 6.5). No change has done so
+  yet.
+- The power target of 1.1 stays missed.
+- The weaknesses of 1.1 in section 4.4 stand, but for the own clock-pin
+  slew, which reads 44.2 ps at TT on the 1.2 layout (15.8 ps of margin).
+
+6. Release 1.3
+==============
+
+Release 1.3 limits the user's offset to -2048 and 2047 (8 log2 units
+either way) instead of -4096 and 4095, by a metal-only ECO on the base
+layers of release 1.2. An ACK adds the up step and a NACK subtracts the
+down step, each result limited to the new range, and op 2 sets the offset
+to its value limited to the same range. ``runs/eco_offset_range.rst``
+records the patch, the nets and masks that changed and the timing of the
+patched paths. ``make release`` on commit 5ecb3f8 rebuilt the base from an
+empty build, found it equal to the digest of release 1.2, applied the ECO
+and gave ``SIGNOFF PASS`` under the release bars for the base's
+configuration and the ECO's, whose frozen check found no cell added,
+removed, resized or moved. Sign-off's DRC draws (seeds 1, 4 and 5) cover
+every window that a changed net crosses. The README gives every target
+against 1.3's and 1.2's figures.
+
+6.1 At the ports
+----------------
+
+Nothing changes at the ports but the values of the offset. The record's
+``offset`` field keeps its 13 bits, and the clearing walk, forwarding and
+order rules stay as they were. Firmware that sets an offset with op 2
+outside the new range gets the nearest bound, and a stored offset never
+leaves the range, so a long run of NACKs cannot take a user's search start
+more than 8 log2 units from its measured SINR.
+
+6.2 Masks and views
+-------------------
+
+The ECO changed M1 (via landings on cell pins), V1 to V6 and M2 to M7.
+Every layer below M1, M8, M9 and the vias on either side of M8 are those of
+release 1.2, and the rebuilt base equalled the digest of 1.2 before the ECO
+was applied. The hand-off views of 1.3 are written from the ECO's layout
+and committed in ``eco/views/``. The LEF equals 1.2's but for the order of
+its pins. The Liberty models are written anew from the ECO's layout and
+its own extraction, read back from its DEF. Their arcs moved by a few
+picoseconds (one setup arc at SS from 866.4 to 869.1 ps), and their leakage
+by 0.02%, since the used spares' inputs left their tie cells. The SDC
+names other reference registers for the port budgets, which follow the
+clock arrivals of that extraction.
+
+6.3 Spares left
+---------------
+
+The ECO used 30 spares of the offsets unit (11 AO21, 1 AO22, 4 AOI21, 1
+AOI22, 4 NAND3, 4 NOR3, 3 INV, 1 BUF, 1 OAI21). The unit keeps 42 of its 72
+logic spares and its four flops, though none of its NAND3, NOR3 and AOI21
+spares, and 768 spares stay free in the block; a later change in the
+offsets unit takes its decodes from the rating or search clusters, 15 to
+30 um away.

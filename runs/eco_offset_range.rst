@@ -163,7 +163,8 @@ control units' spares are SLVT.
 
 Sign-off's DRC checks 51 of the die's 252 windows in a run, drawn by its
 seed. The ECO's changed nets cross four windows (tiles 14,2, 14,3, 15,2 and
-15,3 of the 18 x 14 grid, x 133.4 to 152.4 um, y 19.6 to 39.2 um), so
+15,3 of the 18 x 14 grid, x 133.4 to 152.4 um, y 19.6 to 39.2 um). The
+default draw of the ECO's sign-off run in the release drew none of them, so
 seeds were drawn until every one of them had been checked: ``make
 eco_drc_seeds`` runs ``signoff run
 signoff/buhl_la_eco.toml --only drc --seed S`` for seeds 1, 4 and 5 and
