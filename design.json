@@ -77,7 +77,8 @@
       "+test=feedback +seed=4",
       "+test=ring +seed=5",
       "+test=resets +seed=6",
-      "+test=workload +seed=7 +lanes=12"
+      "+test=workload +seed=7 +lanes=12",
+      "+test=offsets +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,8 +37,8 @@ package buhl_la_model_pkg;
     6, 12, 18, 24, 36, 48, 54, 60, 72, 80, 90, 100, 108, 120
   };
 
-  localparam int OFFSET_MIN = -4096;
-  localparam int OFFSET_MAX = 4095;
+  localparam int OFFSET_MIN = -2048;
+  localparam int OFFSET_MAX = 2047;
   localparam int MCS_TOP    = 13;
 
   // ===========================================================================
@@ -223,7 +223,7 @@ package buhl_la_model_pkg;
     case (op)
       0: return saturate_offset(offset - int'(active.step_down));
       1: return saturate_offset(offset + int'(active.step_up));
-      2: return signed13(value);
+      2: return saturate_offset(signed13(value));
       default: return offset;
     endcase
   endfunction
