@@ -31,20 +31,24 @@ CI_RESULTS := $(BUILD)/ci
 
 # Every part runs whatever the others give, and the summary comes from their
 # exit codes. The codes pass through files because make -n runs the line of
-# the recursive make, which must not start the sign-off checks too. The ECO's
-# configuration runs on its patched sources.
+# the recursive make, which must not start the sign-off checks too. A
+# pending metal-only change (eco/change.mk) adds its configuration's checks
+# on its patched sources.
 ECO_CI_CHECKS := lock,design,bench
+CI_PARTS      := signoff flow_ci $(if $(ECO_CONFIG),eco)
 
 .PHONY: ci
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
 	signoff run signoff/buhl_la.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci; echo $$? > $(CI_RESULTS)/signoff.exit
-	{ $(MAKE) --no-print-directory eco_source && \
-	  signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_eco; }; echo $$? > $(CI_RESULTS)/eco.exit
+	$(if $(ECO_CONFIG),{ $(MAKE) --no-print-directory eco_source && \
+	  signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_eco; }; echo $$? > $(CI_RESULTS)/eco.exit)
 	$(MAKE) --no-print-directory flow_ci; status=$$?; mkdir -p $(CI_RESULTS) && echo $$status > $(CI_RESULTS)/flow_ci.exit
-	@signoff=$$(cat $(CI_RESULTS)/signoff.exit); eco=$$(cat $(CI_RESULTS)/eco.exit); flow=$$(cat $(CI_RESULTS)/flow_ci.exit); \
-	  result() { if [ "$$1" = 0 ]; then echo passed; else echo "failed (exit $$1)"; fi; }; \
-	  echo "ci: signoff checks $(CI_CHECKS) $$(result $$signoff); ECO checks $(ECO_CI_CHECKS) $$(result $$eco); flow_ci $$(result $$flow)"; \
-	  passed=0; for code in $$signoff $$eco $$flow; do [ "$$code" = 0 ] && passed=$$((passed + 1)); done; \
-	  echo "$$passed passed, $$((3 - passed)) failed"; \
-	  [ "$$signoff" = 0 ] && [ "$$eco" = 0 ] && [ "$$flow" = 0 ]
+	@passed=0; failed=0; \
+	  for part in $(CI_PARTS); do \
+	    code=$$(cat $(CI_RESULTS)/$$part.exit 2>/dev/null || echo missing); \
+	    if [ "$$code" = 0 ]; then echo "ci: $$part passed"; passed=$$((passed + 1)); \
+	    else echo "ci: $$part failed (exit $$code)"; failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  [ "$$failed" = 0 ]

@@ -280,20 +280,23 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	  $(MAKE) --no-print-directory -o $(FLOW_BUILD)/place.odb -o $(FLOW_BUILD)/final.odb $$check \
 	    || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed eco_signoff"; \
-	$(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
+	if [ -n "$(ECO_CONFIG)" ]; then \
+	  $(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed eco_signoff"; \
+	  $(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# A release starts from an empty build of the layout, views and checks. The
-# base must equal the digest of its release before the ECO is applied. Both
-# configurations record their figures in runs/signoff.csv and end with
-# sign-off's release bars, under which nothing may be pending.
+# A release starts from an empty build of the layout, views and checks,
+# records its figures in runs/signoff.csv and ends with sign-off's release
+# bars, under which nothing may be pending. With a metal-only change
+# pending (eco/change.mk), the base must first equal the digest of its
+# release, and the change's configuration passes the same bars.
 .PHONY: release
 release:
 	rm -rf $(FLOW_BUILD) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(BUILD)/signoff $(BUILD)/signoff_release $(BUILD)/signoff_eco_release
 	$(MAKE) --no-print-directory gds picture
-	$(MAKE) --no-print-directory check_base_digest
+	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory check_base_digest)
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
-	$(MAKE) --no-print-directory views eco_views
+	$(MAKE) --no-print-directory views $(if $(ECO_CONFIG),eco_views)
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff_release
-	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff_eco_release
+	$(if $(ECO_CONFIG),signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff_eco_release)

@@ -124,3 +124,31 @@ built     = "build/views/buhl_la_*.lib"
 [[rebuilt]]
 committed = "views/buhl_la_*.sdc"
 built     = "build/views/buhl_la_*.sdc"
+
+# -----------------------------------------------------------------------------
+# Faults: the offset range -2048..2047 (interface, offset operations)
+# -----------------------------------------------------------------------------
+# Each patch breaks one bound of the offsets unit; test=offsets must fail.
+[[fault]]
+patch = "tests/faults/offset_range_4096.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_max_2046.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_max_2048.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_min_2047.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/offset_min_2049.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/set_offset_unlimited.patch"
+fails = "bench"
