@@ -24,6 +24,29 @@ include scripts/eco/spares.mk
 include scripts/eco/drc.mk
 
 # -----------------------------------------------------------------------------
+# Clock periods
+# -----------------------------------------------------------------------------
+# design.json's clocks give every period: the SDC reads them from the
+# generated constraints/periods.sdc, the bench, activity and power runs and
+# the worst-path record from design.json itself.
+.PHONY: periods check_periods check_periods_fails
+periods:
+	python3 scripts/clock_period.py write
+
+check_periods:
+	python3 scripts/clock_period.py check
+
+# The check must reject a periods file one ps off and a bench run at
+# another core period.
+check_periods_fails:
+	@rm -rf $(BUILD)/check_periods_bad && mkdir -p $(BUILD)/check_periods_bad
+	sed 's/^set clk_period_ps \([0-9]*\)/set clk_period_ps 1\1/' constraints/periods.sdc > $(BUILD)/check_periods_bad/periods.sdc
+	! cmp -s constraints/periods.sdc $(BUILD)/check_periods_bad/periods.sdc
+	! python3 scripts/clock_period.py check --sdc $(BUILD)/check_periods_bad/periods.sdc
+	python3 -c 'import json; d = json.load(open("design.json")); d["bench"]["plusargs"][0] += " +period_ns=0.5"; json.dump(d, open("$(BUILD)/check_periods_bad/design.json", "w"))'
+	! python3 scripts/clock_period.py check --design $(BUILD)/check_periods_bad/design.json
+
+# -----------------------------------------------------------------------------
 # Landing checks
 # -----------------------------------------------------------------------------
 CI_CHECKS  := lock,design,bench,mutants,coverage

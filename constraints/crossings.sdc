@@ -2,8 +2,10 @@
 # crossings.sdc : bounds on paths between the clock domains
 # =============================================================================
 
-# One core period from launch to capture, whatever the clock trees do
-set crossing_bound 889
+# One functional core period from launch to capture, whatever the clock
+# trees do, in both modes
+source constraints/periods.sdc
+set crossing_bound $clk_period_ps
 
 # -----------------------------------------------------------------------------
 # Commit handshake

@@ -248,7 +248,7 @@ check_chains_fails: $(FLOW_BUILD)/place.odb
 	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_chains.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/cut.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
 	grep '^FAIL scan chains' $(FLOW_BUILD)/check_bad/check_chains.log
 
-flow_ci: place equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails
+flow_ci: check_periods check_periods_fails place equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails
 
 # -----------------------------------------------------------------------------
 # Worst paths of a sign-off run
@@ -267,7 +267,7 @@ worst_paths:
 # with them. The sign-off command then runs whole and the project's own
 # checks after it, on the layout that sign-off judged even if a source
 # changes meanwhile. Any failure fails the target, once all have run.
-SIGNOFF_CHECKS := check_floorplan scan_shift clock_skew own_checks clock_watch mutant_proofs enable_proofs check_base_digest
+SIGNOFF_CHECKS := check_periods check_floorplan scan_shift clock_skew own_checks clock_watch mutant_proofs enable_proofs check_base_digest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

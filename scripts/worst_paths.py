@@ -6,12 +6,16 @@
 
 Reads timing/MODE/SS/setup.rpt and timing/MODE/FF/hold.rpt of a sign-off run
 and writes the five worst paths of each, with what limits each path."""
+import json
 import os
 import re
 import sys
 
 signoff_dir, commit, out_path = sys.argv[1:4]
 COUNT = 5
+# the periods of design.json's clocks, in ns
+with open("design.json") as design_file:
+    PERIODS = {clock["port"]: float(clock["period_ns"]) for clock in json.load(design_file)["clocks"]}
 
 
 def parse(path):
@@ -74,7 +78,7 @@ def limit(path, check):
         between = "no cell" if cells <= 0 else f"{cells} cell{'s' if cells > 1 else ''}"
         parts.append(f"{between} between, data {1000 * (data[-1][1] - data[0][1]):.1f} ps")
     if launch is not None and capture is not None and path["group"] in ("clk", "ring_clk"):
-        period = {"setup": {"clk": 0.889, "ring_clk": 10.0}[path["group"]], "hold": 0.0}[check]
+        period = {"setup": PERIODS[path["group"]], "hold": 0.0}[check]
         parts.append(f"clock skew {1000 * (capture - period - launch + path['pessimism']):+.1f} ps")
     return ", ".join(parts)
 

@@ -5,7 +5,9 @@
 BENCH_DIR    := $(BUILD)/bench
 BENCH_FILES  := tb/buhl_la_model.sv tb/buhl_la_env.sv tb/buhl_la_tb.sv
 LANES_FILES  := tb/buhl_la_model.sv tb/buhl_la_env.sv tb/buhl_la_lanes_tb.sv
-BENCH_PERIOD := 0.889
+# the core clock's period, from design.json's clocks
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+$(if $(BENCH_PERIOD),,$(error bench.mk: design.json gives no core clock period))
 BENCH_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # design files in the order that design.json gives, macro models after them
