@@ -37,8 +37,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ring_clk",
@@ -70,15 +70,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=random +seed=1",
-      "+test=random +seed=8",
-      "+test=malformed +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=feedback +seed=4",
-      "+test=ring +seed=5",
-      "+test=resets +seed=6",
-      "+test=workload +seed=7 +lanes=12",
-      "+test=offsets +seed=9"
+      "+test=random +seed=1 +period_ns=0.8",
+      "+test=random +seed=8 +period_ns=0.8",
+      "+test=malformed +seed=2 +period_ns=0.8",
+      "+test=backpressure +seed=3 +period_ns=0.8",
+      "+test=feedback +seed=4 +period_ns=0.8",
+      "+test=ring +seed=5 +period_ns=0.8",
+      "+test=resets +seed=6 +period_ns=0.8",
+      "+test=workload +seed=7 +lanes=12 +period_ns=0.8",
+      "+test=offsets +seed=9 +period_ns=0.8"
     ]
   },
   "spec": "doc/specification.rst",
