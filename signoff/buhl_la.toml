@@ -152,3 +152,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/set_offset_unlimited.patch"
 fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Goals of the 1.25 GHz speed grade (release 2.0)
+# -----------------------------------------------------------------------------
+# 52.0 mW is 15.6 mW of fixed macro figures and 10% above the 33.1 mW that
+# the rest of release 1.3's 45.40 mW takes at 1.25 GHz for the same energy
+# per user.
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
+[[goal]]
+figure = "power_mw"
+max = 52.0
