@@ -248,7 +248,7 @@ check_chains_fails: $(FLOW_BUILD)/place.odb
 	! $(call layout_run,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_bad/check_chains.log,CHECK_DEF=$(FLOW_BUILD)/check_bad/cut.def CHECK_SETTINGS="$(FLOW_BUILD)/floorplan.settings $(FLOW_BUILD)/place.settings")
 	grep '^FAIL scan chains' $(FLOW_BUILD)/check_bad/check_chains.log
 
-flow_ci: check_periods check_periods_fails place equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails
+flow_ci: check_periods check_periods_fails check_pins_fails place equivalence early check_floorplan check_floorplan_fails check_outline_fails check_chains_fails
 
 # -----------------------------------------------------------------------------
 # Worst paths of a sign-off run

@@ -22,7 +22,7 @@ view_layout = $(call check_layout,$(1),$(2),FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$
 # -----------------------------------------------------------------------------
 # The views take the final layout as it stands and never rebuild it, so that
 # a hand-off cannot reroute the block. make gds builds the layout.
-views: views_gds views_spef views_abstract check_lef_pins views_sdc views_liberty views_integration views_power
+views: views_gds views_spef views_abstract check_lef_pins check_pins views_sdc views_liberty views_integration views_power
 	@echo "views of $(FLOW_BUILD) in $(VIEWS_DIR):"
 	@cd $(VIEWS_DIR) && for file in buhl_la.* buhl_la_* power.txt integration.txt; do \
 	  printf '  %-20s %12d bytes\n' $$file $$(stat -c %s $$file); \
@@ -66,6 +66,26 @@ check_lef_pins_fails:
 	git show $(LEF_RELEASE_1_0):views/buhl_la.lef > $(LEF_CHECKS)/release_1_0.lef
 	! python3 scripts/checks/lef_pins.py --tech $(LEF_TECH) $(LEF_CHECKS)/release_1_0.lef > $(LEF_CHECKS)/release_1_0.log
 	grep '^FAIL lef_pins: .*overlap an obstruction' $(LEF_CHECKS)/release_1_0.log
+
+# Release 2.0 drops in for 1.3: the same size, and every pin (supply straps
+# on M8 and M9 included) of the same name, layer, place and size.
+PINS_REFERENCE := views/release_1_3/buhl_la.lef
+
+check_pins: views_abstract
+	python3 scripts/checks/pin_compare.py $(PINS_REFERENCE) $(VIEWS_DIR)/buhl_la.lef
+
+# A copy of the reference with one pin moved by a site, and one with a strap
+# moved by a track, must both fail.
+check_pins_fails:
+	@mkdir -p $(LEF_CHECKS)
+	awk '/^  PIN / { pin = $$2 } !done && pin !~ /^V(DD|SS)$$/ && /^ +RECT / { $$2 += 0.054; $$4 += 0.054; done = 1 } { print }' \
+	  $(PINS_REFERENCE) > $(LEF_CHECKS)/moved_pin.lef
+	! cmp -s $(PINS_REFERENCE) $(LEF_CHECKS)/moved_pin.lef
+	! python3 scripts/checks/pin_compare.py $(PINS_REFERENCE) $(LEF_CHECKS)/moved_pin.lef
+	awk '/^  PIN / { pin = $$2 } !done && pin == "VDD" && /^ +RECT / { $$3 += 0.576; $$5 += 0.576; done = 1 } { print }' \
+	  $(PINS_REFERENCE) > $(LEF_CHECKS)/moved_strap.lef
+	! cmp -s $(PINS_REFERENCE) $(LEF_CHECKS)/moved_strap.lef
+	! python3 scripts/checks/pin_compare.py $(PINS_REFERENCE) $(LEF_CHECKS)/moved_strap.lef
 
 # One instance routed at a small top level, one net to each edge. Another
 # abstract can be routed with ROUTE_LEF, and the router needs few threads.
