@@ -49,7 +49,7 @@ check_periods_fails:
 # -----------------------------------------------------------------------------
 # Landing checks
 # -----------------------------------------------------------------------------
-CI_CHECKS  := lock,design,bench,mutants,coverage
+CI_CHECKS  := lock,design,bench,mutants,coverage,faults
 CI_RESULTS := $(BUILD)/ci
 
 # Every part runs whatever the others give, and the summary comes from their
