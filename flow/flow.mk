@@ -76,7 +76,7 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth/synth.v $(FLOW_BUILD)/floorplan
 	$(floorplan_command)
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth/synth.stamp FORCE
-	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $<,$(call stage_settings,$(floorplan_command)))
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl views/release_1_3/buhl_la.lef flow/pdn.tcl flow/scan.tcl $<,$(call stage_settings,$(floorplan_command)))
 
 # Placement
 place_command = $(call layout,flow/place.tcl,$(FLOW_BUILD)/place.log,FLOW_BUILD=$(FLOW_BUILD) FLOW_DB=$(FLOW_BUILD)/floorplan.odb)
