@@ -29,7 +29,9 @@ CHECK_RTL     := $(call design_field,' '.join(json.load(open('design.json'))['fi
 CHECK_BENCH   := $(call design_field,' '.join(json.load(open('design.json'))['bench']['files']))
 CHECK_MODELS  := $(wildcard models/*.v)
 CHECK_CELLS   := $(CHECKS_DIR)/cells.v
-POWER_RUN     := $(call design_field,next(run for run in json.load(open('design.json'))['bench']['plusargs'] if 'test=workload' in run))
+# the workload's run without its period, which POWER_PERIOD gives, so that
+# the other speed grade can be run too (POWER_PERIOD=0.889)
+POWER_RUN     := $(call design_field,__import__('re').sub(r' *[+]period_ns=[^ ]*','',next(run for run in json.load(open('design.json'))['bench']['plusargs'] if 'test=workload' in run)))
 POWER_PERIOD  := $(call design_field,json.load(open('design.json'))['clocks'][0]['period_ns'])
 
 # -----------------------------------------------------------------------------
@@ -46,7 +48,7 @@ POWER_LIMIT       := 15
 # sign-off's limit on register clock pins at the typical corner (ASAP7)
 CLOCK_PIN_LIMIT   := 60
 
-OWN_CHECKS := check_reset_x check_utilization check_slvt check_gated check_idle_power check_clock_slew
+OWN_CHECKS := check_reset_x check_utilization check_slvt vt_units check_gated check_idle_power check_clock_slew
 
 .PHONY: own_checks own_checks_fails $(OWN_CHECKS) $(addsuffix _fails,$(OWN_CHECKS)) FORCE
 
@@ -287,3 +289,23 @@ own_checks_fails:
 	done; \
 	if [ -n "$$failed" ]; then echo "bad inputs not rejected:$$failed"; exit 1; fi; \
 	echo "every check rejected its bad input"
+
+# -----------------------------------------------------------------------------
+# Threshold flavours and leakage by unit
+# -----------------------------------------------------------------------------
+VT_UNITS := python3 scripts/checks/vt_units.py --limit $(SLVT_LIMIT)
+
+.PHONY: vt_units vt_units_fails
+
+vt_units:
+	@mkdir -p $(CHECKS_DIR)/vt_units
+	@$(VT_UNITS) --def $(CHECK_DEF) --out $(CHECKS_DIR)/vt_units/vt_units.rst
+
+# Every cell of a copy of the DEF is made SLVT. Each master has an SLVT twin
+# in the kit, so only the share may fail.
+vt_units_fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	sed -E '/^COMPONENTS /,/^END COMPONENTS/ s/^( +- \S+ [A-Za-z0-9]+)_ASAP7_75t_(R|L) /\1_ASAP7_75t_SL /' \
+	  $(CHECK_DEF) > $(CHECKS_DIR)/bad/all_slvt.def
+	! $(VT_UNITS) --def $(CHECKS_DIR)/bad/all_slvt.def --out $(CHECKS_DIR)/bad/vt_units.rst > $(CHECKS_DIR)/bad/vt_units.log
+	grep '^FAIL vt_units: .*above' $(CHECKS_DIR)/bad/vt_units.log
