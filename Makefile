@@ -22,6 +22,7 @@ include eco/route.mk
 include scripts/eco/compare.mk
 include scripts/eco/spares.mk
 include scripts/eco/drc.mk
+include scripts/timing/timing.mk
 
 # -----------------------------------------------------------------------------
 # Clock periods
