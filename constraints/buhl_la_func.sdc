@@ -21,9 +21,8 @@ set ring_arrival [at_mean_arrival ring_clk]
 array set budget {channel     360
                   decision    450
                   feedback    400
-                  ring        4500}
-# The scan ports carry no data in func and are held to half the core period.
-set budget(scan) [expr {round($clk_period_ps / 2.0)}]
+                  ring        4500
+                  scan        445}
 
 source constraints/channel.sdc
 source constraints/decision.sdc
