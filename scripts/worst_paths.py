@@ -72,6 +72,8 @@ def limit(path, check):
         parts.append(f"ends at macro pin {data[-1][2].rsplit('/', 1)[1]} ({end_master})")
     elif path["start"] in ("rst_n", "ring_rst_n") or path["group"] == "path delay":
         parts.append("asynchronous bound (set_max_delay)")
+    elif "clock gating-check" in path["text"].split("Path Group:")[0]:
+        parts.append("gating check at a clock gate's enable")
     else:
         parts.append("ends at a flop")
     if data:
