@@ -148,11 +148,19 @@ def budgets(limits, port):
     return found.get("input_ns"), found.get("output_ns")
 
 
+# periods of design.json's clocks in ns, which the constraints take
+PERIODS = {}
+
+
 def clock_limits(limits, clock):
+    """Period from design.json's clocks (the constraints' source), and the
+    uncertainties from the limits."""
+    if clock not in PERIODS:
+        fail(f"design.json gives no period for {clock}")
     for entry in limits["timing"]["clock"]:
         if MODE in entry.get("modes", [MODE]) and fnmatch.fnmatchcase(clock, entry["name"]):
             hold, setup = entry["uncertainty_ns"]
-            return 1000.0 * entry["period_ns"], 1000.0 * setup, 1000.0 * hold
+            return 1000.0 * PERIODS[clock], 1000.0 * setup, 1000.0 * hold
     fail(f"no clock entry for {clock} in mode {MODE}")
 
 
@@ -246,8 +254,11 @@ def main():
     parser.add_argument("--models", type=pathlib.Path, required=True, help="folder of buhl_la_CORNER.lib")
     parser.add_argument("--figures", type=pathlib.Path, required=True, help="folder of clocks_CORNER.txt")
     parser.add_argument("--limits", type=pathlib.Path, required=True)
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"))
     parser.add_argument("--output", type=pathlib.Path, required=True)
     args = parser.parse_args()
+
+    PERIODS.update({clock["port"]: float(clock["period_ns"]) for clock in json.loads(args.design.read_text())["clocks"]})
 
     limits = tomllib.loads(args.limits.read_text())
     load = next(entry["load_ff"] for entry in limits["timing"]["port"] if "load_ff" in entry)
