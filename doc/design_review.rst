@@ -402,3 +402,157 @@ below with their outcome and the run that covers each.
        add about 11 uW.
      - No change.
      - ``runs/spare_cells.rst``; sign-off, power
+
+5. Release 2.0 speed grade at 800 ps
+====================================
+
+Release 2.0 moves the core clock from 889 to 800 ps on the outline, pins
+and function of release 1.3. Its plan was reviewed once before work began,
+and its five findings (S1 to S5) are settled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Finding
+     - Outcome
+     - Covered by
+   * - S1
+     - A 1.x commit checked beside 2.0's lock fails ``lock`` by the
+       testbench alone, and could read as not signed off.
+     - The README says that each 1.x release was signed off beside the
+       lock of its own time, and that 2.0's lock adds the testbench.
+     - README, releases
+   * - S2
+     - The offset-range faults patched the ECO's copy of the sources,
+       which leaves main with the ECO's configuration.
+     - The six faults patch ``rtl/buhl_la_offsets.sv`` from
+       ``tests/faults`` and are faults of the main configuration.
+     - sign-off, faults (6 of 6), also in CI
+   * - S3
+     - The bench runs and the worst-path record fixed the period at
+       0.889 ns.
+     - Every period is read from design.json's clocks, through a generated
+       ``constraints/periods.sdc`` for the constraints.
+     - ``make check_periods`` (in CI and ``make signoff``) and
+       ``check_periods_fails``
+   * - S4
+     - A budget of 53.0 mW let the part that scales rise 13% beyond the
+       clock while reading as 5%.
+     - The budget keeps the 15.6 mW of fixed macro figures apart: 15.6 +
+       1.10 x 33.1 = 52.0 mW.
+     - sign-off, goals (``power_mw`` at most 52.0)
+   * - S5
+     - A stage in the search loop could be built before a plan was
+       checked against the turnaround, reset and scan.
+     - The timing plan (Buhl-LA specification, section 5.5) was written
+       from the placed reading at 800 ps and reviewed before any change.
+       No stage was added.
+     - ``runs/speed_grade.rst``, sections 1 and 2
+
+The timing plan itself was then reviewed once by a reader with only the
+requirements and the plan, who worked an added stage in the search loop,
+reset and scan of new flops, the gating enables, hold with SLVT at FF, the
+port budgets and power and IR at 1.25 GHz. The findings are listed below
+with their outcome and the run that covers each, on the layout of release
+2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - No.
+     - Severity
+     - Finding
+     - Outcome
+     - Covered by
+   * - R41
+     - high
+     - "No stage is added" rested on placed slacks with ideal clocks and
+       on the flow's own estimate, and the stage budget left out OCV.
+     - The budget now takes the 5% derate (about 600 ps of logic). The
+       routed layout was signed off at 800 ps with extracted parasitics,
+       propagated clocks and OCV.
+     - sign-off, slack (``runs/speed_grade.rst``, section 3)
+   * - R42
+     - high
+     - A gate near the root gets its clock early, so an enable with
+       +123.8 ps at placement can fail once the tree is built, and the
+       search enable is computed through a compare, not registered.
+     - The plan says that each enable is computed in one cycle from
+       registers and is timed after the tree. The routed gating checks
+       pass; a failing one would be registered a cycle earlier.
+     - sign-off, slack (gating checks); ``make setup_endpoints
+       READ_STAGE=final``
+   * - R43
+     - medium
+     - The latency table summed to 13 against a turnaround of 12, and the
+       parts that move with an added stage were not named.
+     - The table lists the macro read and the issue register apart and
+       sums to 12; the plan names the delays and load enables that move.
+       At 12 lanes one stage gives 2,158 cycles, five give 2,270.
+     - sign-off, goals (``bench_user_cycles`` 2,130)
+   * - R44
+     - medium
+     - The bank hand-over delay was said to need raising for one added
+       front-end stage, although the write would still come first.
+     - The plan gives the one-cycle gap between the last bank write and
+       the hand-over and the two-cycle cost of a SINR multiplier stage.
+     - none (no stage added)
+   * - R45
+     - medium
+     - Reset and scan of new flops: reset gating in shift, chains per
+       domain, lockup latches, chain lengths.
+     - No flop was added; chains stay one clock domain each, stitched by
+       location (specification, section 5.4).
+     - ``make scan_shift``; ``check_floorplan`` (chains)
+   * - R46
+     - medium
+     - More LVT and SLVT at 800 ps shorten minimum delays at FF, and hold
+       buffers on near-critical paths can break setup.
+     - Hold repair runs after setup repair at each stage and may not take
+       setup below zero. Sign-off holds both, and the hold buffers are
+       counted against release 1.3's.
+     - sign-off, slack (hold at FF, SS and TT, both modes)
+   * - R47
+     - medium
+     - The constraints' reference for the port budgets was not stated.
+     - The budgets count from the mean clock arrival at the port
+       registers, as the constraints take it.
+     - sign-off, sdc and clocks; ``make views`` integration notes
+   * - R48
+     - medium
+     - ``chan_tready`` is not a bare register output.
+     - It takes the synchronized reset through a few gates, inside its
+       360 ps output budget.
+     - sign-off, slack (ports)
+   * - R49
+     - medium
+     - The named risks (bank reads across the channel, calibration
+       fan-out, macro pins, the accumulator) had no rows.
+     - Their routed slacks are given in the speed-grade record.
+     - ``runs/speed_grade.rst``, section 3
+   * - R50
+     - medium
+     - Power was scaled from 1.3, though leakage does not scale with the
+       clock and the netlist changed.
+     - Power is measured at 800 ps by sign-off and by the own reports at
+       both clocks.
+     - sign-off, power and goals; ``check_idle_power``
+   * - R51
+     - low
+     - Static drop is local and was scaled from 1.3.
+     - Measured at 800 ps.
+     - sign-off, ir
+   * - R52
+     - low
+     - The scan ports' 400 ps in ``func``, the kept 26.67 ps uncertainty,
+       the synchronizers' shorter resolution time and the SLVT share after
+       repair were not stated.
+     - The scan ports are held to half the period, tighter than the
+       specification's 445 ps; the uncertainty is stated as 3.3%; the SLVT
+       share is reported on the final layout. The resolution time of the
+       synchronizers was not computed (the kit gives no metastability
+       figures).
+     - ``make vt_units``; release notes, not checked

@@ -28,7 +28,7 @@ their output registers directly. The ports are listed below.
      - 1
      - 
      - south
-     - core clock, 1.125 GHz
+     - core clock, 1.25 GHz (1.125 GHz up to release 1.3)
    * - ``rst_n``
      - in
      - 1

@@ -6,7 +6,8 @@ Buhl-LA predicts, for each sounded user of a Wi-Fi 7 access point, the
 post-precoding SINR of every tone group and the highest MCS that one and two
 spatial streams can carry, and rates each 20 MHz subchannel for puncturing.
 It is a flat hard macro in ASAP7, ``buhl_la``, one instance per radio,
-closed at 1.125 GHz at the SS corner (0.63 V, 100 C). The ports, word
+closed at 1.25 GHz at the SS corner (0.63 V, 100 C) from release 2.0
+(1.125 GHz up to release 1.3). The ports, word
 formats, registers and the outcome of colliding requests are given in the
 Buhl-LA interface document; this document gives the units, arithmetic,
 memories, clocking and floorplan.
@@ -377,18 +378,18 @@ The clocks in each mode are listed below.
      - ``shift``
    * - core
      - ``clk``
-     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
      - 10 ns
    * - ring
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
-Setup uncertainty is 3% of each period (26.67 ps and 300 ps) and hold
-uncertainty 8 ps. The crossings are the commit request and acknowledge, the
+Setup uncertainty is 26.67 ps on ``clk`` (3.3% of its period) and 300 ps
+on ``ring_clk`` (3%), and hold uncertainty 8 ps. The crossings are the commit request and acknowledge, the
 staged table (qualified by the synchronized commit request), the core status
 read back over the ring (table valid and core reset), and the two resets.
-Each is bounded by ``set_max_delay`` of 0.889 ns with ``set_false_path
+Each is bounded by ``set_max_delay`` of 0.8 ns with ``set_false_path
 -hold``.
 
 5.2 Resets
@@ -459,6 +460,188 @@ Full scan uses 8 chains between ``scan_in[7:0]`` and ``scan_out[7:0]``. A chain
 holds flops of one clock domain only and never ends on a synchronizer's
 first stage. Flops are swapped for scan flops after the floorplan and
 stitched by location after a first global placement.
+
+5.5 Timing plan at 800 ps
+-------------------------
+
+Release 2.0 runs the core clock at 800 ps (1.25 GHz) at SS (0.63 V, 100 C)
+with 5% OCV, 26.67 ps of setup uncertainty and 8 ps of hold uncertainty.
+The outline, pins, ports, function and pipeline are those of release 1.3,
+with the offset range of 1.3 in the base layers.
+
+A register-to-register stage has the period less the uncertainty, the scan
+flop's setup time (about 43 ps for SDFH at SS) and its clock-to-output
+(80 to 100 ps at SS, by load), which leaves about 630 ps of logic and wire
+with ideal clocks, and about 600 ps once the 5% OCV derate is taken on the
+data path. Skew between launch and capture comes on top: on the worst
+paths of release 1.3 it took 10 to 22 ps. The budget and the placed slack of each unit's
+longest stage are listed below. The slacks are those of the netlist
+synthesized for 800 ps, placed and repaired, timed at SS with scan flops,
+clock gates, OCV and uncertainty in and with ideal clocks (speed-grade run
+record, section 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Longest stage
+     - Logic
+     - Slack at placement (ps)
+   * - lanes
+     - ``frac_s2`` to ``step_s3``
+     - 13x6 multiply and shift
+     - -7.8
+   * - SINR unit
+     - multiplier's first stage, ``part_low``
+     - 17x9 multiply
+     - -0.4
+   * - channel MACs
+     - operands to ``product_*``
+     - 12x10 multiply
+     - +0.8
+   * - tree
+     - ``word_sum`` to ``sum_high``
+     - three-input 18-bit add, split in two
+     - +23.9
+   * - rating
+     - ``pass2`` to ``allow_next``
+     - compare and select
+     - +33.6
+   * - offsets
+     - ``modify_user`` to ``port_wdata``
+     - forwarding, 14-bit add, limit
+     - +36.0
+   * - search
+     - ``offset`` to the table's ``cal_s2``
+     - 18-bit subtract and clamp
+     - +56.3
+   * - ingest
+     - ``group_index`` to ``group_noise``
+     - 16:1 select
+     - +64.9
+   * - clock gates
+     - ``thr_compare`` to the search gate's enable
+     - 26-bit compare, registered enable
+     - +123.8
+   * - ports
+     - reset synchronizer to ``chan_tready``
+     - within the 360 ps budget
+     - +31.0
+
+Five endpoints fail at placement, by 7.8 ps at most, and 81 lie below
+20 ps (SINR unit 49, lanes 16, channel MACs 16). Every one of them is logic
+depth inside a single stage, and none is wire across the bank channel, a
+macro pin or a clock-gate enable. Timing repair after the clock tree met
+800 ps on this netlist by sizing and Vt swaps (flow estimate +24 ps after
+the tree, +17.9 ps after routing). No stage is therefore added.
+
+The pipeline and its latencies are those of release 1.3, as listed below.
+The turnaround of the search loop counts the edges from the last plane read
+of one candidate to the first plane read of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages (cycles)
+     - Note
+   * - macro read
+     - 1
+     - in the search loop
+   * - pin registers
+     - 1
+     - in the search loop
+   * - crossbar
+     - 1
+     - in the search loop
+   * - lanes
+     - 4
+     - subtract, table, multiply, interpolate; in the search loop
+   * - tree
+     - 2
+     - in the search loop
+   * - accumulator
+     - 1
+     - 26-bit single-cycle add; in the search loop
+   * - decision
+     - 1
+     - compare with the threshold, step, launch; in the search loop
+   * - issue
+     - 1
+     - the plane read's address and enable registers; in the search loop
+   * - search turnaround
+     - 12
+     - limit 17
+   * - channel MAC
+     - 2
+     - outside the loop
+   * - SINR multiplier
+     - 2
+     - outside the loop
+   * - front end, last beat to last bank write
+     - 28
+     - outside the loop; a full bank is handed over 31 cycles after the beat
+
+A user takes the read cycles of its candidates, 11 cycles between
+consecutive candidates and 16 more between users, 2,130 cycles at 12
+lanes in the worst case (limit 2,392). A stage added inside the loop costs
+one cycle per candidate and 28 per user (2,158, turnaround 13). The delays
+of the search's valid line to the tree and the accumulator, and the load
+enables of the lanes or the tree, move with it. A stage added in a channel
+MAC lengthens the front end by one cycle, and one in a SINR multiplier by
+two, because the SINR unit's multiplies are in series. The bank is handed
+over a fixed 28 cycles after a user's last tone group, one cycle after its
+last bank write today, so that delay must grow by the same count to keep
+the last write ahead of the full flag. No port changes.
+
+Had repair not met the lanes' stage, the first fix would have kept the
+latency: the lane's product leaves stage 3 as two carry-save rows and
+stage 4 adds them into the interpolation, which equivalence can prove. A
+new stage would have been the second fix, for the MACs and SINR
+multipliers before the loop. A new data flop would have no reset, a new
+valid bit a synchronous reset, and both would join the scan chains, which
+are stitched by location after placement.
+
+Synthesis picks among RVT, LVT and SLVT cells by their delay, area and
+power on the workload's activity, and repair swaps further cells to a faster
+flavour only on the paths that need it. At placement the netlist for 800 ps
+is 70.9% RVT, 22.8% LVT and 6.3% SLVT (at 889 ps 79.8%, 16.3% and 3.9%).
+The plan holds SLVT within 35% of the cells. The share by unit and the
+leakage at TT and SS are given in the speed-grade run record.
+
+Each gate's enable is computed in one cycle from registers. Its gating
+check is timed with the propagated clock after the tree, where the gate's
+own earlier clock counts against the enable. At placement, with ideal
+clocks, the search branch's enable (from the threshold compare through the
+search state) is the tightest at +123.8 ps. A failing enable would be
+registered a cycle earlier, never removed.
+
+Hold at FF does not depend on the period, but the faster flavours shorten
+the minimum delays. The flow keeps the hold margins of release 1.3 (8 ps
+at the flops, 22 to 26 ps more at the macro pins), and the hold buffers are
+counted against 1.3's.
+
+The port budgets stay in ps and are counted from the mean clock arrival at
+the port registers, so the part inside the block shrinks by 89 ps from 1.3
+(channel 440, decision 350, feedback 400 ps of the 800 ps). Each data port
+has one register stage at the pin. ``chan_tready`` and ``fb_ready`` also
+take the synchronized reset through a few gates, inside the same budget.
+The scan ports in ``func`` keep the specification's 445 ps, more than half
+of the new period. The crossings are bounded at 800 ps. The setup
+uncertainty stays 26.67 ps, 3.3% of the period, above the 3% that the
+specification asks.
+
+Power at 1.25 GHz is 15.6 mW of fixed macro figures and 29.8 mW x 1.111 =
+33.1 mW for the same energy per user, 48.7 mW, against a budget of 52.0 mW
+(15.6 + 1.10 x 33.1). The static drop scales with it, from 0.91% to about
+1.0% per rail against the 2% limit.
+
+The plan held. With the ports at 1.3's places the release layout was
+signed off at 800 ps with +27.6 ps of setup (the record queue's gate enable
+from ``dec_tready``; +34.1 ps between registers, in a lane's multiply),
++8.9 ps of hold, 49.07 mW, 0.96% of drop, 8.36% SLVT and 4,290 hold
+buffers (1.3: 4,615). The speed-grade run record gives the figures by
+class and unit.
 
 6. Floorplan and power grid
 ===========================
@@ -598,7 +781,9 @@ spare flops and gates hold SE low and are on no scan chain. The ring-domain
 units take ring_clk and the ring reset. Each tie-low cell holds about 50
 inputs of its cluster; neither the Liberty views nor the constraints limit
 fanout, and the tie nets meet the capacitance and slew limits. The counts of
-release 1.2 are listed below.
+release 2.0 are listed below, with release 1.2's in parentheses where they
+differ. The lattices follow each unit's placed registers, so the clusters
+of a unit move with a new placement.
 
 .. list-table::
    :header-rows: 1
@@ -606,18 +791,20 @@ release 1.2 are listed below.
    * - Item
      - Value
    * - clusters
-     - 42 (offsets 4, search 6, rating 4, ring 6, tables 5, front end 6,
-       SINR unit 5, crossbar 2, lanes 3, tree 1)
+     - 42 (offsets 4, search 5, rating 5, ring 5, tables 7, front end 4,
+       SINR unit 6, crossbar 2, lanes 3, tree 1; 1.2: search 6, rating 4,
+       ring 6, tables 5, front end 6, SINR unit 5)
    * - spare cells
-     - 852: 42 clusters of 20, 10 clock gates and 2 enable inverters (the
-       other 8 were merged by repair with the design's own inverter of the
-       reset), 1.6% of the 53,116 placed cells (macros included, fill and
-       taps left out)
+     - 853: 42 clusters of 20, 10 clock gates and 3 enable inverters (the
+       other 7 were merged by repair with the design's own inverter of the
+       reset), 1.6% of the 52,672 placed cells (macros included, fill and
+       taps left out); 1.2: 852 with 2 inverters
    * - area
-     - 106.6 um2, 0.48% of the core
+     - 106.7 um2, 0.48% of the core
    * - cost
-     - 6.2 uW of leakage at TT, the clock pins of 10 spare clock gates, and
-       utilization at the final layout from 49.5% to 50.1%
+     - 6.3 uW of leakage at TT, the clock pins of 10 spare clock gates, and
+       0.6 points of utilization at the final layout (measured on 1.2, from
+       49.5% to 50.1%; 2.0 ends at 50.1%)
 
 The utilization at the floorplan (section 6.1) is taken before the spares
 are placed. The spares by unit and type, with their area and leakage, are
@@ -677,7 +864,7 @@ The main sizes and margins are derived below.
   before the clock tree) came nearer the planned 50,000 than that of 8
   lanes (40,640).
 - Port budgets: channel 360 ps, decision 450 ps and feedback 400 ps of the
-  889 ps period, each to or from one register stage inside the pin.
+  800 ps period, each to or from one register stage inside the pin.
 
 8. Verification
 ===============
