@@ -76,3 +76,24 @@ M5.S.5, 7 on V5.M6.AUX.2) in the patch area.
 
 The testbench, crossings, electrical, LVS and the views were not run on
 the trials, and ``check_base_digest`` was not run against them.
+
+4. Release 2.0's base
+=====================
+
+The inverted-status trial and a bad patch ran again on the final layout of
+release 2.0 (800 ps, ports at 1.3's places), in the same way. The trial
+used ``spare_ring_2_inv_0`` (INVx1, SLVT) and rerouted 3 nets on M1 to M6
+(the register's output from 12.1 to 10.3 um, the new net of 2.6 um, the
+spare's tie net from 9.8 to 8.2 um). Sign-off's frozen check passed with no
+cell added, removed, resized or moved and 3 nets rerouted; equiv and rtl
+passed against the patched RTL; slack stayed at the base's +27.6 ps setup
+and +8.9 ps hold; drc passed on its sampled windows. The make took 66 s at
+four threads and the sign-off checks 13 minutes.
+
+The bad patch of section 1 found no free site beside its inverter on the
+new placement and stopped. Its script now moves the first spare cell with
+a lone filler beside it, here ``spare_offsets_1_tie`` by one site, and
+sign-off's frozen check failed on it (``base_layers``: the cell gone from
+148.122 23.22 and new at 148.068 23.22). A first attempt that skipped the
+patched sources gave sign-off an error instead of a verdict; it was run
+again with them.

@@ -273,3 +273,43 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0
      - 11,117
      - ``runs/eco_offset_range.rst``
+   * - 2.0 sources (offset range in the RTL) at 889 ps, the grade's baseline
+     - 12
+     - sign-off (size, slack, power)
+     - +41.1
+     - 0
+     - +8.1
+     - 0
+     - not run
+     - 11,088
+     - ``runs/speed_grade.rst``
+   * - clock at 800 ps, ports placed anew (pin check failed)
+     - 12
+     - sign-off (timing and layout checks, then stopped)
+     - +24.3
+     - 0
+     - +8.6
+     - 0
+     - not run
+     - 11,077
+     - ``runs/speed_grade.rst``
+   * - 800 ps, ports at 1.3's places, scan budget 400 ps (sdc failed)
+     - 12
+     - sign-off (stopped by a full disk)
+     - flow +20.3
+     - 0
+     - flow +8.9
+     - 0
+     - not run
+     - 11,114
+     - ``runs/speed_grade.rst``
+   * - 800 ps, ports at 1.3's places, scan budget 445 ps (release 2.0)
+     - 12
+     - sign-off
+     - +27.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 11,124
+     - ``runs/speed_grade.rst``
