@@ -2,14 +2,17 @@
 Buhl-LA integration notes
 ==========================
 
-``buhl_la`` predicts, for each sounded user, the post-precoding SINR of every
-tone group and the highest MCS that one and two spatial streams can carry,
-and rates each 20 MHz subchannel for puncturing. It is a flat ASAP7 hard
-macro that contains nine SRAM macros, closed at 1.125 GHz at the SS corner
-(0.63 V, 100 C) with hold also checked at FF. The sounding processor feeds
-it on the west edge. One 256-bit decision record per user leaves for the
-scheduler on the east edge, where ACK/NACK reports also enter, and the host
-sets the tables over a register ring on the north edge. The SoC holds three
+``buhl_la`` predicts, for each sounded user, the post-precoding SINR of
+every tone group and the highest MCS that one and two spatial streams can
+carry, and rates each 20 MHz subchannel for puncturing. It is a flat ASAP7
+hard macro that contains nine SRAM macros. Release 2.0 is closed at 1.25 GHz
+(800 ps) at the SS corner (0.63 V, 100 C) with hold also checked at FF, on
+the outline, pins and supply straps of release 1.3, which ran at 1.125 GHz.
+The figures of these notes are those of release 2.0, and a figure of an
+earlier release is marked as such. The sounding processor feeds it on the
+west edge. One 256-bit decision record per user leaves for the scheduler on
+the east edge, where ACK/NACK reports also enter, and the host sets the
+tables over a register ring on the north edge. The SoC holds three
 instances, one per radio. Word formats and registers are given in the
 Buhl-LA interface.
 
@@ -89,7 +92,7 @@ in functional mode.
    * - core
      - ``clk``
      - south, centre
-     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
      - 10 ns
    * - ring
      - ``ring_clk``
@@ -97,7 +100,11 @@ in functional mode.
      - 10 ns (100 MHz)
      - 10 ns
 
-Setup uncertainty is 3% of each period and hold uncertainty is 8 ps.
+Setup uncertainty is 26.67 ps on ``clk``, which is 3% of the 889 ps of
+release 1.3 kept at 800 ps, and 300 ps on ``ring_clk``. Hold uncertainty is
+8 ps. The crossings between the clocks and both resets are bounded at
+800 ps. The block can also be clocked at 889 ps, as release 1.3 was, and
+every setup path then gains 89 ps.
 
 2.2 Resets
 ----------
@@ -222,7 +229,10 @@ arrival at the block's registers, and the minimum delay is 0 throughout.
      - 5 ns
 
 The resets are asynchronous and have no budget. In ``func`` the scan ports
-carry no data and are held to half the core period.
+carry no data and keep the 445 ps of the specification, half of the 889 ps
+period of release 1.3. The budgets are those of 1.3, so at 800 ps the block
+keeps 440 ps of the channel's cycle, 350 ps of the decision's and 400 ps of
+the feedback's, 89 ps less than in 1.3.
 
 ``chan_tready`` can be low for up to three cycles in four while tone groups
 are taken, and a gap in ``chan_tvalid`` only delays the user.
@@ -288,37 +298,43 @@ and clock gates left out).
      - Mean (ps)
    * - SS
      - ``clk``
-     - 211.3
-     - 241.4
-     - 231.0
+     - 219.0
+     - 246.6
+     - 234.5
    * - SS
      - ``ring_clk``
-     - 115.5
-     - 126.4
-     - 122.3
+     - 141.5
+     - 150.5
+     - 145.2
    * - FF
      - ``clk``
-     - 111.6
-     - 133.2
-     - 127.1
+     - 116.4
+     - 138.2
+     - 129.4
    * - FF
      - ``ring_clk``
-     - 63.4
-     - 74.4
-     - 71.1
+     - 76.4
+     - 87.8
+     - 81.7
 
-The registers at the ports lie close to the mean. Their spread is at most
-10.2 ps for ``chan_`` and ``dec_``, 11.9 ps for ``fb_`` and 12.7 ps for the
-scan ports of ``clk`` at SS, and at most 12.8 ps at FF.
+The core clock's mean latency is that of release 1.3 within 0.3 ps. The
+ring tree was built anew around the 2.0 placement and arrives 42.4 ps later
+at SS and 21.2 ps later at FF than in 1.3 (102.8 and 60.5 ps), so an SoC
+that balanced its ring clock against 1.3 must take the new figures.
+
+The registers at the ports lie within 9.9 ps of the mean at SS and 13.0 ps
+at FF. Their spread at SS is 6.9 ps for ``chan_``, 17.0 ps for ``dec_``,
+12.9 ps for ``fb_``, 13.4 ps for the scan ports of ``clk`` and 3.2 ps for
+``ring_``, and at most 16.8 ps at FF.
 
 3.4 Port timing of the models
 -----------------------------
 
 The Liberty views give the port timing below, worst over each group, at
 the sign-off drivers' input transition and a 5 fF load. The margin is what
-remains of each budget of section 3.1, counted from the mean latency of
-section 3.3 as sign-off counts it. Setup and hold are those of the inputs,
-and late and early clock-to-output those of the outputs.
+remains of each budget of section 3.1 at 800 ps, counted from the mean
+latency of section 3.3 as sign-off counts it. Setup and hold are those of
+the inputs, and late and early clock-to-output those of the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -330,29 +346,29 @@ and late and early clock-to-output those of the outputs.
      - FF setup / hold margin (ps)
    * - ``chan_`` inputs
      - 360
-     - -14.5 / 139.5
-     - 285.9 / 83.5
-     - 393.7 / 37.3
+     - -19.9 / 132.7
+     - 198.7 / 93.8
+     - 305.7 / 39.7
    * - ``dec_tready``
      - 450
-     - 72.6 / 150.0
-     - 108.8 / 73.0
-     - 253.0 / 33.8
+     - 35.6 / 134.9
+     - 53.2 / 91.6
+     - 183.5 / 42.7
    * - ``fb_`` inputs
      - 400
-     - -26.7 / 144.4
-     - 258.1 / 78.6
-     - 357.4 / 39.9
+     - -23.3 / 129.4
+     - 162.1 / 97.1
+     - 269.0 / 41.7
    * - ``ring_`` inputs
      - 4,500
-     - 913.7 / 59.4
-     - 4,164.0 / 54.9
-     - 4,710.2 / 20.1
+     - 871.0 / 86.2
+     - 4,183.8 / 51.0
+     - 4,718.0 / 18.7
    * - ``scan_`` inputs (``clk``)
      - 445
-     - -13.0 / 141.4
-     - 199.3 / 81.6
-     - 312.6 / 30.1
+     - -28.5 / 145.6
+     - 122.3 / 80.9
+     - 225.0 / 33.1
 
 .. list-table::
    :header-rows: 1
@@ -364,34 +380,38 @@ and late and early clock-to-output those of the outputs.
      - FF setup / hold margin (ps)
    * - ``chan_tready``
      - 360
-     - 464.5 / 435.8
-     - 268.8 / 196.8
-     - 381.8 / 82.1
+     - 484.4 / 408.2
+     - 163.5 / 165.6
+     - 276.8 / 73.3
    * - ``dec_`` outputs
      - 450
-     - 478.1 / 350.1
-     - 165.2 / 111.1
-     - 293.7 / 51.3
+     - 444.7 / 353.9
+     - 113.1 / 111.4
+     - 218.2 / 52.9
    * - ``fb_ready``
      - 400
-     - 457.7 / 393.9
-     - 235.7 / 154.9
-     - 342.4 / 62.5
+     - 425.0 / 399.2
+     - 182.8 / 156.7
+     - 277.0 / 66.7
    * - ``ring_`` outputs
      - 4,500
-     - 456.3 / 248.6
-     - 4,866.1 / 118.2
-     - 5,043.4 / 50.4
+     - 497.9 / 274.2
+     - 4,847.4 / 120.9
+     - 5,037.6 / 51.9
    * - ``scan_out`` (``clk``)
      - 445
-     - 447.3 / 374.0
-     - 201.0 / 135.0
-     - 317.3 / 64.7
+     - 427.5 / 349.8
+     - 135.4 / 107.3
+     - 232.0 / 50.8
 
-Every margin is positive. The smallest is the ring inputs' hold at FF,
-20.1 ps (27.8 ps in release 1.0, whose ring tree was 23 ps later at SS).
-The models were written with no driving cell on the clock ports,
-so a parent's tree adds its own insertion delay on top.
+Every margin is positive. The smallest setup margin is that of
+``dec_tready`` at SS, 53.2 ps (110.3 ps in release 1.3 at 889 ps). Inside
+the block the same input feeds the enable of the record queue's clock gate,
+whose check is timed against the gate's own, earlier clock, and sign-off
+gives that path +27.6 ps, the block's worst setup slack. The smallest hold
+margin is the ring inputs' at FF, 18.7 ps (21.1 ps in 1.3). The models were
+written with no driving cell on the clock ports, so a parent's tree adds
+its own insertion delay on top.
 
 3.5 Drivers and loads
 ---------------------
@@ -449,48 +469,71 @@ block's mesh, listed below, so the SoC grid lands on them directly.
 4.2 Power and IR drop
 ---------------------
 
-The power of the workload run's two windows, with both clocks running in
-each, is listed below (``make views``, TT, func, extracted parasitics).
-The macros are counted at the specification's power table (2.0 mW for each
-128x64, 1.5 mW for each 64x64 and 0.6 mW for the 64x21) in both windows.
-The standard-cell figures rest on the macros' typical-only views for the
-loads and slews at their pins, so they are estimates.
+The standard-cell power of the workload run's two windows, with both clocks
+running in each, is listed below at both core clocks on the layout of
+release 2.0 (the project's idle-power check, TT, func, sign-off's extracted
+parasitics). The macros are counted at the specification's power table
+(2.0 mW for each 128x64, 1.5 mW for each 64x64 and 0.6 mW for the 64x21)
+in both windows. The standard-cell figures rest on the macros'
+typical-only views for the loads and slews at their pins, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Full load (mW)
-     - Idle (mW)
+     - 1.25 GHz, full load (mW)
+     - 1.25 GHz, idle (mW)
+     - 1.125 GHz, full load (mW)
+     - 1.125 GHz, idle (mW)
    * - sequential
-     - 8.40
+     - 9.44
+     - 0.27
+     - 8.49
      - 0.24
    * - combinational
-     - 7.96
-     - 0.03
+     - 8.98
+     - 0.07
+     - 8.09
+     - 0.07
    * - clock
-     - 3.19
-     - 0.30
+     - 3.83
+     - 0.47
+     - 3.45
+     - 0.43
    * - standard cells
-     - 19.55
-     - 0.57
+     - 22.25
+     - 0.80
+     - 20.03
+     - 0.73
    * - macros, power table
      - 15.60
      - 15.60
+     - 15.60
+     - 15.60
    * - block
-     - 35.15
-     - 16.17
+     - 37.85
+     - 16.40
+     - 35.63
+     - 16.33
 
-Idle standard-cell power is 2.9% of full load, and 98.55% of the flops
-are behind clock gates. Sign-off's power check, which counts the macros by
-its own rule, gives 45.2 mW over the full-load window at TT, of which
-26.0 mW are the macros'. Release 1.0 took 21.86 mW of standard cells at
-full load by the same report and 47.4 mW by sign-off's check.
+Idle standard-cell power is 3.6% of full load at 1.25 GHz and 3.7% at
+1.125 GHz, and 98.55% of the flops are behind clock gates. The run at
+1.125 GHz used constraints at 889 ps on the same layout. Release 1.3
+took 19.60 mW at full load and 0.66 mW idle at 1.125 GHz by the same check.
+The hand-off report of ``make views`` (``build/views/power.txt``) gives
+22.46 mW and 0.80 mW at 1.25 GHz with the flow's own extraction.
 
-The block's static IR drop at sign-off's full-load power is 0.90% (6.3 mV) per
-rail, from sources on its M8/M9 straps. The drop of the SoC grid up to those
-straps adds to it, so the SoC's IR budget for this supply must leave the
-block its share of the 2% limit.
+Sign-off's power check, which counts the macros by its own rule, gives
+49.07 mW over the full-load window at 1.25 GHz and TT, of which 27.03 mW
+are the macros'. Release 1.3 took 45.40 mW at 1.125 GHz by the same check.
+The budget of 52.0 mW is derived in Buhl-LA releases, section 7.4.
+
+The block's static IR drop at sign-off's full-load power at 1.25 GHz is
+0.96% (6.7 mV) on VSS and 0.93% (6.5 mV) on VDD, from sources on its M9
+straps (0.91% in release 1.3). The drop of the SoC grid up to those straps
+adds to it, so the SoC's IR budget for this supply must leave the block its
+share of the 2% limit.
 
 4.3 Halo and blockages
 ----------------------
@@ -576,23 +619,27 @@ derate. Figures that rest on them, which include every path through a
 macro, the macros' leakage in the models and the power reports, are
 estimates.
 
-From release 1.3 the hand-off views are those of the ECO's layout: the
-Liberty and SDC in ``eco/views/`` and the GDS, netlist and SPEF that ``make
-eco_views`` writes to ``build/eco/views/``. The LEF in ``eco/views/`` is
-identical to release 1.2's, and ``views/`` keeps the views of the 1.2 base.
+The hand-off views of release 2.0 are the committed files in ``views/`` and
+the GDS, netlist and SPEF that ``make views`` writes to ``build/views/``.
+Its LEF equals release 1.3's in every pin, supply strap and obstruction.
+``views/release_1_3/`` keeps 1.3's abstract, against which ``make
+check_pins`` holds every pin and strap by name, layer, place and size. The
+other views of 1.3, written from its metal-only ECO, stay at its commit
+5ecb3f8 in ``eco/views/``.
 
 7. Metal-only revisions
 =======================
 
-The base layers of release 1.2 carry 852 spare cells (Buhl-LA
-specification, section 6.4), so a later functional change can be made in
-metal only, as release 1.3 was. Such a revision reconnects spares and
-reroutes the changed nets on M2 to M7, with their vias and the via landings
-on the cells' M1 pins. It never changes the cells, fill, wells, implants or
-any layer below M1, and never M8, M9 or the vias on either side of M8, so
-the supply mesh and the block's pins stay as they are. The masks that a
-metal-only revision changes are M1 to M7 and V1 to V6 at most; the release
-notes list those that each revision changed. The abstract, the pins, the
-supply connections, the halo and the power figures stay those of the base;
-the Liberty models are rewritten from the revised layout and differ only on
-arcs through the changed nets.
+The base layers carry spare cells (Buhl-LA specification, section 6.4), 852
+in release 1.2 and 853 in release 2.0, so a later functional change can be
+made in metal only, as release 1.3 was on the 1.2 base. Release 2.0 has the
+change of 1.3 in its RTL and no metal-only change pending. Such a revision
+reconnects spares and reroutes the changed nets on M2 to M7, with their vias
+and the via landings on the cells' M1 pins. It never changes the cells,
+fill, wells, implants or any layer below M1, and never M8, M9 or the vias on
+either side of M8, so the supply mesh and the block's pins stay as they are.
+The masks that a metal-only revision changes are M1 to M7 and V1 to V6 at
+most; the release notes list those that each revision changed. The abstract,
+the pins, the supply connections, the halo and the power figures stay those
+of the base; the Liberty models are rewritten from the revised layout and
+differ only on arcs through the changed nets.

@@ -5,7 +5,9 @@ Buhl-LA releases
 The hard macro ``buhl_la`` was released as 1.0, described in sections 1 to
 3, as 1.1, which recovers standard-cell power (section 4), as 1.2, whose
 base layers carry spare cells (section 5), and as 1.3, which changes the
-offset range in metal only (section 6).
+offset range in metal only (section 6), all four at 1.125 GHz. Release 2.0
+runs at 1.25 GHz on new base layers with the outline, pins and function of
+1.3 (section 7).
 
 1. Contents
 ===========
@@ -284,3 +286,293 @@ logic spares and its four flops, though none of its NAND3, NOR3 and AOI21
 spares, and 768 spares stay free in the block; a later change in the
 offsets unit takes its decodes from the rating or search clusters, 15 to
 30 um away.
+
+7. Release 2.0
+==============
+
+Release 2.0 runs the core clock at 800 ps (1.25 GHz) instead of 889 ps. It
+is a new base-layer revision with the outline, pins, supply straps and
+function of release 1.3, so it takes the place of 1.3 in the SoC without a
+change at the ports. No RTL changed for the speed. Synthesis for 800 ps and
+the flow's repair closed the pipeline of 1.3 as it was (Buhl-LA
+specification, section 5.5). The offset range of 1.3 is now in the RTL and
+the base layers.
+
+Release 2.0 is commit b97e91f. ``make release`` in a clean clone of it,
+with the lock beside the clone, built the layout from an empty build, found
+it equal to the base digest of 2.0, and gave ``SIGNOFF PASS`` under
+sign-off's release bars with nothing pending (31 checks passed, the lock,
+the committed views and the recorded figures among them). The figures
+below are that run's, which equal those of the layout of commit 6d53649
+from which the views were committed. ``runs/speed_grade.rst`` records the
+closure and ``runs/worst_paths.rst`` the worst paths.
+
+7.1 Clock and timing
+--------------------
+
+The core clock is timed at 800 ps at SS (0.63 V, 100 C) with 5% OCV,
+26.67 ps of setup uncertainty and 8 ps of hold uncertainty, and hold is also
+checked at FF. The setup uncertainty keeps the value of 1.3, 3% of 889 ps,
+which is 3.3% of the new period. The ring clock stays at 10 ns (100 MHz) and
+asynchronous, and scan shift runs both clocks at 100 MHz as before. The
+crossings between the clocks and both resets are bounded at 800 ps (889 ps
+in 1.3). The port budgets keep their values in ps, so the block keeps 89 ps
+less of each port's cycle than in 1.3.
+
+Sign-off's timing and clock figures and the SLVT share of the project's
+check are listed below against release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 at 889 ps
+     - 2.0 at 800 ps
+   * - setup slack at SS
+     - +28.9 ps
+     - +27.6 ps
+   * - hold slack at FF
+     - +9.5 ps
+     - +8.9 ps
+   * - core-clock skew
+     - 28.8 ps
+     - 23.3 ps
+   * - clock-pin slew at TT
+     - 44.2 ps
+     - 47.2 ps
+   * - port-register skew
+     - 14.6 ps
+     - 11.1 ps
+   * - SLVT share (``check_slvt``)
+     - 4.94%
+     - 8.36%
+
+The worst setup path runs from ``dec_tready`` through three cells to the
+enable of the record queue's clock gate. Between registers the worst slack
+is +34.1 ps, in a lane's multiply (``frac_s2`` to ``step_s3``) and in a
+SINR Gram multiplier. An SoC that keeps the core clock at 1.125 GHz can use
+2.0 as well, since every setup path then gains 89 ps and hold does not
+depend on the period.
+
+7.2 Views
+---------
+
+The views of 2.0 are listed below with what changed from release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Against 1.3
+   * - LEF abstract
+     - ``views/buhl_la.lef``
+     - unchanged, 117 kB
+   * - Liberty, SS and FF
+     - ``views/buhl_la_ss.lib``, ``views/buhl_la_ff.lib``
+     - new, 1.6 MB each
+   * - SDC, func and shift
+     - ``views/buhl_la_func.sdc``, ``views/buhl_la_shift.sdc``
+     - new, 800 ps in ``func``, 0.39 MB each
+   * - GDS
+     - ``build/views/buhl_la.gds``
+     - new base layers, 87 MB
+   * - netlist
+     - ``build/views/buhl_la.v``
+     - new, 6.5 MB
+   * - SPEF, SS and FF
+     - ``build/views/buhl_la_ss.spef``, ``build/views/buhl_la_ff.spef``
+     - new, 46 MB each
+   * - power reports and integration figures
+     - ``build/views/power.txt``, ``build/views/integration.txt``
+     - new
+
+The abstract is the file that the 1.2 base handed over, and its pins,
+straps and obstructions equal those of 1.3's abstract, which
+``views/release_1_3/`` keeps. ``make check_pins`` compares every pin and
+supply strap with it by name, layer, place and size, and passed on 578
+pins and 604 shapes. ``make views`` runs it and stops on a difference.
+
+The Liberty models follow the new netlist and tree. Their leakage is
+1.602 mW at SS and 1.198 mW at FF (1.467 and 1.185 mW in 1.3), of which the
+macros' 1.160 mW is an estimate. The rise comes from the faster cells of
+section 7.1. The SDC of ``func`` carries the 800 ps period and the 800 ps
+bound on the crossings, with the budgets, drivers and loads of 1.3. The
+views of 1.3 stay at its commit 5ecb3f8.
+
+7.3 Clock latency
+-----------------
+
+The clock insertion latency of 2.0 is listed below against release 1.3's
+(``make views``, 5% OCV, midway between early and late arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - 1.3 mean (ps)
+     - 2.0 minimum (ps)
+     - 2.0 maximum (ps)
+     - 2.0 mean (ps)
+   * - SS
+     - ``clk``
+     - 234.5
+     - 219.0
+     - 246.6
+     - 234.5
+   * - SS
+     - ``ring_clk``
+     - 102.8
+     - 141.5
+     - 150.5
+     - 145.2
+   * - FF
+     - ``clk``
+     - 129.7
+     - 116.4
+     - 138.2
+     - 129.4
+   * - FF
+     - ``ring_clk``
+     - 60.5
+     - 76.4
+     - 87.8
+     - 81.7
+
+The core clock arrives as in 1.3, within 0.3 ps on average. The ring tree,
+built by the same scripts around the new placement, is 42.4 ps later at SS
+and 21.2 ps later at FF. The ring budgets of 4.5 ns absorb it, and the
+smallest ring margin is the inputs' hold at FF, 18.7 ps (21.1 ps in 1.3).
+An SoC that balanced its ring clock against the registers of 1.3 must take
+the new figures.
+
+7.4 Power and IR drop
+---------------------
+
+Sign-off's power check gives 49.07 mW at 1.25 GHz over the workload's
+full-load window at TT, within the grade's budget of 52.0 mW. The budget
+is derived from release 1.3's 45.40 mW. Of that figure, 15.6 mW are the
+fixed macro figures of the power table (6 x 2.0 + 2 x 1.5 + 0.6 mW), which
+do not scale with the clock. The other 29.8 mW take 33.1 mW at 1.25 GHz
+for the same energy per user, and the grade may spend 10% more there, so
+the budget is 15.6 + 1.10 x 33.1 = 52.0 mW. The parts are listed below in
+mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.3, sign-off
+     - Same energy at 1.25 GHz
+     - Budget of 2.0
+     - 2.0, sign-off
+   * - fixed macro figures
+     - 15.6
+     - 15.6
+     - 15.6
+     - 15.6
+   * - the rest
+     - 29.8
+     - 33.1
+     - 36.4
+     - 33.5
+   * - block
+     - 45.40
+     - 48.7
+     - 52.0
+     - 49.07
+
+The rest rose 1.1% beyond the clock. The full-load window holds the same
+10,531 cycles at both clocks, and over it the part that scales took
+282.0 nJ against 279.0 nJ in 1.3 (sign-off's energy less the fixed macro
+figures).
+
+The project's idle-power check gives the standard cells alone with
+sign-off's TT extraction, for 2.0 at both clocks on the same layout and for
+1.3 on its own. Its figures are listed below. They rest on the macros'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Core clock
+     - Full load (mW)
+     - Idle (mW)
+     - Idle share
+   * - 1.3
+     - 1.125 GHz
+     - 19.60
+     - 0.656
+     - 3.3%
+   * - 2.0
+     - 1.125 GHz
+     - 20.03
+     - 0.735
+     - 3.7%
+   * - 2.0
+     - 1.25 GHz
+     - 22.25
+     - 0.801
+     - 3.6%
+
+Every idle share is within the 15% limit, and 98.55% of the flops stay
+behind clock gates. At 1.125 GHz, 2.0 takes 0.43 mW more than 1.3, of
+which 0.16 mW is the clock group (3.45 against 3.29 mW), because the tree
+for 800 ps has 564 buffers where 1.3 had 451. The run at 1.125 GHz used
+constraints at 889 ps (design.json's clock set to 0.889 ns in a scratch
+copy), so the clock that no activity file covers is counted at that
+period too. ``make views`` writes the hand-off power report at 1.25 GHz
+with the flow's own extraction, 22.46 mW at full load and 0.80 mW idle
+(19.79 and 0.66 mW in 1.3).
+
+The static IR drop at sign-off's full-load power is 0.96% (6.7 mV) on VSS
+and 0.93% (6.5 mV) on VDD, against 0.91% (6.3 mV) in release 1.3 and the
+2% limit. It rests on the macros' power and is an estimate.
+
+7.5 Offset range
+----------------
+
+Release 1.3 reached the offset range of -2048 to 2047 by a metal-only
+change on the base layers of release 1.2 (section 6). Release 2.0 has the
+range in its RTL, so its base layers carry it and no metal-only change is
+pending. The testbench is the one locked with 1.3, and the six offset-range
+faults, which now patch the RTL itself, each fail it (sign-off's faults
+check, 6 of 6). The ports behave as section 6.1 describes. The base layers
+carry 42 spare clusters again, 853 cells placed around the new layout
+(Buhl-LA specification, section 6.4), and ``runs/base_digest`` now holds
+the digest of the 2.0 base.
+
+7.6 Earlier releases
+--------------------
+
+Releases 1.0 to 1.3 stay buildable from their own commits. ``make
+release`` in a clean clone of commit 5ecb3f8 builds 1.3 (the 1.2 base and
+its ECO), and one of commit 324b54b builds 1.2. Release 1.1 builds from
+commit 915ab29 and 1.0 from 8a8b849. Each was signed off beside the lock of
+its own time. The lock of 2.0 also holds the testbench, so a 1.x commit
+checked beside it fails sign-off's lock check on its testbench alone, which
+does not bear on its own sign-off.
+
+7.7 Weaknesses left
+-------------------
+
+- No RTL changed for the grade, and setup rests on synthesis and repair
+  alone. The worst path, from ``dec_tready`` to the enable of the record
+  queue's clock gate, has +27.6 ps. The carry-save split of the lane's
+  product and the further stages in the MACs and SINR multipliers, which
+  the timing plan keeps ready, were not built.
+- The synchronizers' resolution time at 1.25 GHz was not computed, because
+  the kit gives no metastability figures.
+- Every figure through an SRAM macro, the power figures, the IR drop and
+  the models' macro leakage are estimates, since the macros have
+  typical-only views.
+- Sign-off's DRC checks a sample of 51 of the die's 252 windows in each
+  run.
+- The figures at 1.125 GHz are the project's own reports, because
+  sign-off's power check runs at the constraints' period only.
+- The weaknesses of the earlier releases that concern the surviving
+  mutants, the search stages without a register proof, LVS without
+  devices and the untried use of a spare flop stand (sections 3, 4.4 and
+  5.3).
