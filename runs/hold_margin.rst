@@ -137,3 +137,38 @@ scan-input buffers fell by 595, while the new netlist took 247 more on
 functional D pins. The macro pins now hold 36 ps at sign-off, more than
 they need, and their extra margin at the tree and global route could come
 down; that was not tried.
+
+5. Release 2.0 at 800 ps
+========================
+
+Release 2.0 keeps these margins. ``make hold_correlation`` on its layout
+and the sign-off run of commit 6d53649 (22,735 endpoints in each mode, all
+matched) gave the gaps below for flops that a stage left within 10 ps of
+its margin, in ps, func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin at the flops (ps)
+     - Worst gap, near the margin (ps)
+     - 1.1's gap (ps)
+   * - after the tree
+     - 8
+     - -8.2
+     - -6.7
+   * - global route
+     - 6
+     - -5.9
+     - -5.9
+   * - ECO
+     - 6
+     - -1.8
+     - -2.7
+
+The gap after the tree exceeds its margin by 0.2 ps, on endpoints that the
+later stages repair again, and global route and the ECO stay covered. The
+worst hold at sign-off is +8.9 ps at FF on a flop's scan input, and every
+macro pin keeps at least 25.3 ps. The layout holds 4,290 hold buffers
+(1.3's release run: 4,615); ``runs/speed_grade.rst``, section 6, gives them
+by what the chains end at. The margins were not changed.
