@@ -23,6 +23,7 @@ include scripts/eco/compare.mk
 include scripts/eco/spares.mk
 include scripts/eco/drc.mk
 include scripts/timing/timing.mk
+include scripts/power/other_bin.mk
 
 # -----------------------------------------------------------------------------
 # Clock periods
