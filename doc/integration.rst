@@ -519,7 +519,7 @@ estimates.
 
 Idle standard-cell power is 3.6% of full load at 1.25 GHz and 3.7% at
 1.125 GHz, and 98.55% of the flops are behind clock gates. The run at
-1.125 GHz used constraints at 889 ps on the same layout. Release 1.3
+1.125 GHz (``make other_bin``) used constraints at 889 ps on the same layout. Release 1.3
 took 19.60 mW at full load and 0.66 mW idle at 1.125 GHz by the same check.
 The hand-off report of ``make views`` (``build/views/power.txt``) gives
 22.46 mW and 0.80 mW at 1.25 GHz with the flow's own extraction.

@@ -486,7 +486,10 @@ mW.
 The rest rose 1.1% beyond the clock. The full-load window holds the same
 10,531 cycles at both clocks, and over it the part that scales took
 282.0 nJ against 279.0 nJ in 1.3 (sign-off's energy less the fixed macro
-figures).
+figures). At 1.125 GHz the 2.0 layout takes 45.85 mW in the same check
+(0.45 mW above 1.3), with 0.91% of static drop, from sign-off's power and
+IR checks run alone on the layout at 889 ps (``make other_bin`` makes the
+copy of the project at that period).
 
 The project's idle-power check gives the standard cells alone with
 sign-off's TT extraction, for 2.0 at both clocks on the same layout and for
@@ -520,10 +523,9 @@ typical-only views and are estimates.
 Every idle share is within the 15% limit, and 98.55% of the flops stay
 behind clock gates. At 1.125 GHz, 2.0 takes 0.43 mW more than 1.3, of
 which 0.16 mW is the clock group (3.45 against 3.29 mW), because the tree
-for 800 ps has 564 buffers where 1.3 had 451. The run at 1.125 GHz used
-constraints at 889 ps (design.json's clock set to 0.889 ns in a scratch
-copy), so the clock that no activity file covers is counted at that
-period too. ``make views`` writes the hand-off power report at 1.25 GHz
+for 800 ps has 564 buffers where 1.3 had 451. The run at 1.125 GHz (``make
+other_bin``) used constraints at 889 ps, so the clock that no activity
+file covers is counted at that period too. ``make views`` writes the hand-off power report at 1.25 GHz
 with the flow's own extraction, 22.46 mW at full load and 0.80 mW idle
 (19.79 and 0.66 mW in 1.3).
 
@@ -570,8 +572,10 @@ does not bear on its own sign-off.
   typical-only views.
 - Sign-off's DRC checks a sample of 51 of the die's 252 windows in each
   run.
-- The figures at 1.125 GHz are the project's own reports, because
-  sign-off's power check runs at the constraints' period only.
+- At 1.125 GHz the 2.0 layout was judged by the project's own power
+  reports and by sign-off's power and IR checks run alone in the scratch
+  copy of ``make other_bin`` (45.85 mW, 0.91% drop), not by a whole
+  sign-off run.
 - The weaknesses of the earlier releases that concern the surviving
   mutants, the search stages without a register proof, LVS without
   devices and the untried use of a spare flop stand (sections 3, 4.4 and

@@ -347,10 +347,13 @@ at FF, on a flop's scan input, in both modes.
 Sign-off's power check runs the workload at the SDC's period, 800 ps, and
 counts the macros at the power table's 15.6 mW. The own reports (``make
 check_idle_power power_breakdown``, TT, sign-off's extraction) ran the same
-layout's workload at 800 ps, and at 889 ps from a scratch copy whose
-design.json gives 0.889 ns (so that the constraints and the workload both
-take that period), for the integrators of either bin. The figures are listed below (standard
-cells, estimates where they rest on the SRAM views).
+layout's workload at 800 ps, and at 889 ps by ``make other_bin``, which
+runs them in a scratch copy whose design.json gives 0.889 ns, so that the
+constraints and the workload both take that period. The figures are listed
+below for the integrators of either bin (standard cells, estimates where
+they rest on the SRAM views). Sign-off's power and IR checks at 1.125 GHz
+ran alone (``--only power,ir``, ``-D flow=`` the final layout) in that
+scratch copy after ``make other_bin``, outside a whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +364,7 @@ cells, estimates where they rest on the SRAM views).
      - 2.0 at 1.25 GHz
    * - sign-off power check (mW)
      - 45.40
-     - (not run)
+     - 45.85
      - 49.07 (budget 52.0)
    * - standard cells at full load (mW)
      - 19.60
@@ -381,7 +384,7 @@ cells, estimates where they rest on the SRAM views).
      - 98.55%
    * - static IR drop per rail, sign-off
      - 0.91%
-     - (not run)
+     - 0.91%
      - 0.96%
 
 At 1.25 GHz the part that scales takes 49.07 - 15.6 = 33.5 mW, 1.2% above
