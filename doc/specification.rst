@@ -836,13 +836,239 @@ enable into D as a hold multiplexer. The unit's other spare flops are then
 clocked too and keep loading zero. A flop that must be reset takes the
 synchronized reset into D, and the reset four-state simulation is run on
 the changed netlist. Such a change rewires a cell of the clock tree, so its
-frozen check holds the base layers but not the clock tree. A used spare
-flop is on no scan chain. Restitching it moves its SE to ``scan_en``, its
+frozen check holds the base layers but not the clock tree. A free spare
+flop is on no scan chain, and a used one joins one. Restitching it moves its SE to ``scan_en``, its
 SI to the QN of a chain flop of the same domain, that flop's successor to
 its QN, and the spare gate's SE to ``scan_en``, and updates the chain list.
 A change never rewires the net of a macro input, whose hold buffers would be
 bypassed (the pins need 50 ps of hold); it changes the D of the flop ahead
 of the pin instead.
+
+6.6 Record field table_new (release 2.1)
+----------------------------------------
+
+Release 2.1 adds bit [121] of the decision record, ``table_new`` (interface
+document, section 3.2), by a metal-only change of release 2.0's base. The
+bit is 1 in the record of the first searched user whose candidates and
+rating use the active table of a commit's copy, and 0 in every other record.
+
+**Where the state lives.** A copy happens only while the search waits at
+the boundary between users (section 2.11), and a user's hand-off to the
+rating happens before the search returns to the boundary, so no copy
+falls between a user's start and its hand-off. The first searched user to
+leave the boundary after a copy is therefore the first searched user to be
+handed off after it. The change keeps one flag and reads it at the
+hand-off:
+
+- ``flag`` (core domain): set by the copy, cleared by the hand-off of a
+  searched user (not by an error user's), cleared by the core reset. Two
+  copies before the next searched hand-off leave one flag, so one record.
+- ``bit`` (core domain, in the rating): loaded at every hand-off with the
+  flag of a searched user, or 0 for an error user, like every other record
+  field. It is record bit [121] from then until the next hand-off, which
+  covers the push to the queue (the rating takes no new user before the
+  push). It has no reset, like the other record fields.
+- The queue's two entries of bit [121] are in the base: synthesis kept
+  ``dec_tdata[121]`` and ``held_data[121]`` as flops of the queue, loading
+  on the queue's own clock gates like bits [120:0]; only their D pins
+  change. ``held_data[121]`` takes the bit instead of its tie cell, and
+  ``dec_tdata[121]`` takes the bit through the same select as bit [120]
+  (an AO22 of the held value under the queue's held select and the record
+  bit under its record select) instead of the NOR2 that the constant gave.
+
+So two spare flops carry new state; the record of user N takes its bit at
+N's hand-off, and N+1's start cannot reach it (the search holds no bit of
+its own, since no copy falls while it searches).
+
+The plan rests on three cycle rules of the search and the commit. The
+search leaves its last state for the boundary only once its hand-off has
+been taken (the rating may still hold the previous record under
+backpressure, and the search then waits with the hand-off pending, not at
+the boundary). The copy needs the boundary flag and a request without its
+acknowledge, while a user's start needs the boundary flag and no such
+request, so the two never fall in one cycle, and the first table read of
+the user that starts in the cycle after a copy sees the new table. The
+request's synchronizer is reset with the core, so no copy falls in a reset
+cycle. ``make copy_watch`` asserts all three on every bench run of the
+patched RTL: at each copy the search is at the boundary, no hand-off is
+pending, no searched user is between its start and its hand-off, and the
+core reset is low.
+
+**Spares.** Both flops and their logic come from the rating unit's
+clusters (5 clusters, one SDFHx1 each), picked by query as the nearest free
+spare of the type to the cells that each joins. The nets named are those of
+release 2.0's final netlist; the patch finds each by the registers and gates
+that define it and stops if one does not match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (spare type)
+     - Function
+     - Inputs (base nets)
+     - Expected cluster
+   * - gate enable (AO21, A inputs joined)
+     - ``E = ena_rating | ena_table``
+     - the rating branch gate's enable (``rating_wake | rst``) and the table
+       branch gate's (``copy | rst``)
+     - rating 3, beside the rating spare gate
+   * - ``x`` (AOI21)
+     - ``flag & ~(hand-off & ~hand_error)``
+     - hand-off (``hand_valid & hand_ready``, the rating capture gate's
+       enable), ``hand_error``'s QN, the flag's QN
+     - rating 2
+   * - ``y`` (NOR2)
+     - ``~(ena_table | x)``
+     - table gate enable, ``x``
+     - rating 2
+   * - flag D (NOR2)
+     - ``~(rst | y)``: the reset into D and the hold multiplexer
+     - synchronized core reset, ``y``
+     - rating 2 or 3
+   * - flag (SDFHx1)
+     - state, QN is ``~flag``
+     - 
+     - rating 2, at (136.3, 65.1)
+   * - flag true (INV)
+     - ``flag``
+     - the flag's QN
+     - rating 2
+   * - ``n3`` (NAND3)
+     - ``~(hand-off & ~hand_error & flag)``
+     - hand-off, ``hand_error``'s QN, flag true
+     - rating 4
+   * - bit D (OAI21)
+     - ``~((hand-off | ~bit) & n3)``: the hold multiplexer
+     - hand-off, the bit's QN, ``n3``
+     - rating 4
+   * - bit (SDFHx1)
+     - state, QN is ``~bit``
+     - 
+     - rating 4, at (164.1, 79.1)
+   * - bit true (INV)
+     - ``bit``, to ``held_data[121]`` D and the AO22
+     - the bit's QN
+     - rating 5
+   * - held true (INV)
+     - ``held_data[121]``
+     - its QN
+     - rating 5
+   * - ``dec_tdata[121]`` D (AO22)
+     - ``held_sel & held | bit & record_sel``
+     - bit [120]'s selects, held true, bit true
+     - rating 5
+
+That is 2 flops and 10 gates of the rating unit's 5 x 20 spares. In
+release 2.0's netlist the hand-off is net ``_013195_`` (INV of ``~hand_valid
+| ~idle``), the table gate's enable ``_012451_`` (OR2 of the reset and the
+copy), the rating gate's enable ``net2653`` (OR5 of the reset, ``hand_valid``,
+the rating's busy state and the queue's two valid flags), the reset
+``net1383``, and bit [120]'s selects ``net1586`` (held) and ``net2902``
+(record); the patch identifies each from its cone, not from the name.
+
+**Clock.** The rating unit's spare gate (``spare_rating_clock_gate``) takes
+``E`` on its ENA pin instead of the reset. The flag changes at the reset,
+the copy and a hand-off; the bit at the reset (as don't-care) and a hand-off;
+``E`` is high in each of those cycles, since the hand-off is a cycle with
+``hand_valid`` high, which the rating gate's enable holds. A gate enabled by
+the rating branch alone would never see a copy (the search waits at the
+boundary then and the rating may be idle) and the flag would never set; a
+gate enabled by the table branch alone would never see a hand-off and the
+flag would never clear. The patched RTL holds the flag on the free-running
+core clock, so its bench cannot show this; the sign-off equivalence of the
+ECO netlist with the patched RTL does, and so does the gate-level run of
+the bench on the ECO netlist. Only this gate's ENA pin moves: repair joined
+the spare gates' enables, and the reset net keeps driving the other four
+gates on it. The rating unit's three other spare flops are clocked with
+``E`` too and keep loading their tie-low D.
+
+**Reset.** The flag takes the synchronized core reset into D (the last
+NOR2), and ``E`` holds the reset, so the flag clears in the first reset
+cycle. The bit and the queue entries have no reset, as the record fields;
+no record is pushed before a hand-off has loaded the bit. The reset
+four-state simulation runs on the ECO netlist.
+
+**Scan.** Each used flop leaves the tie net: SE to ``scan_en``, SI to the
+net that feeds the SI of the nearest chain flop's successor (the QN of the
+nearest chain flop of the core domain, after any hold buffer of that
+link), that successor's SI to the spare's QN, and the chain list gets the
+spare after that flop, with the chain's new length and polarity. Every
+flop after the spare then shifts one edge later and in the other
+polarity. The spare gate's SE moves to ``scan_en`` too, so the gate passes
+the clock in shift and the three unused flops load zero. By the 2.0
+placement the flag goes after a flop of chain 5 (about 1 um away) and the
+bit after a flop of chain 6, so chains 5 and 6 grow from 1,340 to 1,341
+flops and the others stay (chains 0, 2 and 4 at 1,339, 1 and 3 at 1,340, 7
+at 1,264 in the ring domain). Keeping the longest chain at 1,340 would take
+a chain 0, 2 or 4 flop 40 to 90 um away and load a functional QN net with
+that wire, so the shift grows by one cycle instead. The patch writes the
+chain list of the ECO, and the ECO's own scan shift simulation reads it;
+run with 2.0's lengths, the simulation must fail on exactly the chains
+that the patch restitched (``make eco_chains_fails``).
+
+**Timing at SS, 800 ps** (release 2.0's final netlist, flow extraction,
+OCV and 26.67 ps of uncertainty; the new cells and wires estimated at
+about 25 ps a gate and 0.6 ps a micrometre):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arrival of the base net (ps)
+     - Estimate at the new pin (ps)
+     - Required (ps)
+   * - ``E`` at the spare gate's ENA (gating check)
+     - ``_012451_`` 617, ``net2653`` 575
+     - 700
+     - 941
+   * - hand-off to the flag's D
+     - ``_013195_`` 643
+     - 730
+     - 1,020
+   * - hand-off to the bit's D
+     - 643
+     - 740
+     - 1,020
+   * - bit to ``dec_tdata[121]`` D
+     - record select ``net2902`` 677
+     - 740
+     - 1,007
+   * - bit to ``held_data[121]`` D
+     - the bit's QN, about 385
+     - 470
+     - 1,007
+
+The estimates are to be replaced by the timing of the patched database
+before routing and by sign-off's after it. The new loads sit on nets with
+other endpoints (the hand-off net also enables the rating's capture gate,
+the two branch enables feed the branch gates near the clock root, and the
+selects of bit [120] feed the queue's data), so the slack of every old
+endpoint of a changed net is compared before and after the patch. Release
+2.0's worst path (the queue's gate enable from ``dec_tready``, +27.6 ps)
+runs through the queue's gate enable, not through the selects of bit [120]
+or the branch enables. The spare flops' clock arrives at 274 ps and the
+queue flops' at 276 ps at SS, so the new flop-to-flop paths have little
+skew; at FF, hold on the direct paths (the bit's QN through one OAI21 to
+its own D, through one inverter to ``held_data[121]``, and the chain links
+in shift) is judged in both modes by sign-off. A miss is fixed with a free
+spare buffer, or a pair of inverters, of the rating clusters, never by a
+macro input and never by one inverter, which would turn the logic or the
+chain.
+
+**Polarity.** ASAP7's scan flops have only QN, and synthesis may store a
+register inverted. The patch reads each register's polarity from its name
+and its D cone where it uses the QN, and the patched netlist is proved
+equal to the patched RTL before routing (``make eco_equivalence``), so a
+wrong polarity stops the change before any wire is drawn.
+
+**Loose ends.** The NOR2 that gave ``dec_tdata[121]`` its D keeps its
+inputs and loses its only load, and the tie cell of ``held_data[121]``
+loses its only load; both stay in place as the base placed them.
+
+**What the plan cannot cover.** If a spare of a type is not free within the
+rating unit's clusters, the patch stops with the missing type: no cell is
+added. A change of the rating unit's placement would move the clusters,
+but the ECO works only on 2.0's base, whose digest it checks first.
 
 7. Sizes and margins
 ====================

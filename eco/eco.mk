@@ -63,8 +63,9 @@ eco_patch_command = $(call layout,$(ECO_SCRIPT),$(ECO_DIR)/patch.log,FLOW_BUILD=
 eco_patch: $(ECO_DIR)/patched.def
 $(ECO_DIR)/patched.def: $(ECO_DIR)/patch.stamp
 	@test -n "$(ECO_SCRIPT)" || { echo "eco_patch: no ECO script is named"; exit 1; }
-	@rm -f $@ $(ECO_DIR)/patched.odb $(ECO_DIR)/changed_nets.txt
+	@rm -f $@ $(ECO_DIR)/patched.odb $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/scan_chains.txt
 	$(eco_patch_command)
+	@test -s $(ECO_DIR)/scan_chains.txt || { echo "eco_patch: the patch wrote no scan chain list"; exit 1; }
 
 $(ECO_DIR)/patch.stamp: FORCE
 	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/final.odb,$(call stage_settings,$(eco_patch_command)))
@@ -138,12 +139,26 @@ eco_signoff: eco_build
 # RTL for the reset simulation.
 ECO_SPEF = $(if $(wildcard $(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG)))/parasitics/TT.spef),$(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG)))/parasitics/%.spef,$(ECO_DIR)/final.spef)
 
-.PHONY: eco_checks eco_own_checks
+# The scan shift runs on the chain list that the patch wrote, since a
+# restitched spare flop lengthens its chain by one and turns its polarity.
+.PHONY: eco_checks eco_own_checks eco_chains_fails
 eco_own_checks: $(ECO_DIR)/final.gds
-	cp $(BASE_BUILD)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	@test -s $(ECO_DIR)/scan_chains.txt || { echo "eco_own_checks: no scan chain list of the ECO"; exit 1; }
 	$(MAKE) --no-print-directory -o $(abspath $(ECO_DIR))/place.odb -o $(abspath $(ECO_DIR))/final.odb scan_shift clock_skew \
 	  FLOW_BUILD=$(abspath $(ECO_DIR))
 	$(MAKE) --no-print-directory own_checks CHECK_FLOW=$(ECO_DIR) CHECK_FLOORPLAN=$(BASE_BUILD)/floorplan.odb \
 	  CHECKS_DIR=$(ECO_DIR)/checks CHECK_SPEF='$(ECO_SPEF)' CHECK_RTL="$(ECO_RTL_FILES)"
 
-eco_checks: eco_lef_unchanged eco_spare_report eco_own_checks
+# The base's chain lengths on the ECO's netlist must fail on exactly the
+# chains that the patch restitched, and pass on the others.
+eco_chains_fails: $(ECO_DIR)/final.gds $(SHIFT_DIR)/cells.v
+	@mkdir -p $(ECO_DIR)/check_bad
+	! $(call scan_shift,$(ECO_DIR)/final.v,$(SHIFT_DIR)/cells.v,$$(awk '$$1 == "chain" { printf "+length%d=%d ", $$2, $$4 }' \
+	  $(BASE_BUILD)/scan_chains.txt),$(ECO_DIR)/check_bad/base_chains.log)
+	grep -E '^(PASS|FAIL) chain' $(ECO_DIR)/check_bad/base_chains.log
+	changed=$$(awk '$$1 == "chain" { print $$2, $$4 }' $(BASE_BUILD)/scan_chains.txt $(ECO_DIR)/scan_chains.txt \
+	  | sort | uniq -u | cut -d' ' -f1 | sort -u | tr '\n' ' '); \
+	  failed=$$(sed -n 's/^FAIL chain \([0-9]*\):.*/\1/p' $(ECO_DIR)/check_bad/base_chains.log | sort -u | tr '\n' ' '); \
+	  echo "restitched: $$changed failed: $$failed"; test -n "$$changed" && test "$$changed" = "$$failed"
+
+eco_checks: eco_lef_unchanged eco_spare_report eco_own_checks eco_chains_fails
