@@ -2,11 +2,8 @@
 # change.mk : the ECO of this revision
 # =============================================================================
 
-# No metal-only change is pending on this base. A change names its patch
-# script, its sign-off configuration and the DRC seeds that cover the
-# windows it reroutes here (the offset-range change of release 1.3 is
-# eco/offset_range.tcl, signoff/buhl_la_eco.toml and seeds 1 4 5 at that
-# release's commit).
-ECO_SCRIPT ?=
-ECO_CONFIG ?=
+# Record bit 121, table_new, on spares of release 2.0's base. The DRC seeds
+# cover the windows that its rerouted nets cross.
+ECO_SCRIPT ?= eco/table_new.tcl
+ECO_CONFIG ?= signoff/buhl_la_eco.toml
 ECO_DRC_SEEDS ?=

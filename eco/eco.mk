@@ -57,7 +57,8 @@ $(ECO_DIR)/synth/synth.stamp: eco_source FORCE
 # Spares are reconnected and the changed nets lose their wiring. No cell is
 # added, moved or resized.
 BASE_BUILD ?= $(FLOW_BUILD)
-eco_patch_command = $(call layout,$(ECO_SCRIPT),$(ECO_DIR)/patch.log,FLOW_BUILD=$(ECO_DIR) ECO_BUILD=$(ECO_DIR) FLOW_DB=$(BASE_BUILD)/final.odb)
+eco_patch_command = $(call layout,$(ECO_SCRIPT),$(ECO_DIR)/patch.log,FLOW_BUILD=$(ECO_DIR) ECO_BUILD=$(ECO_DIR) FLOW_DB=$(BASE_BUILD)/final.odb \
+                      BASE_CHAINS=$(BASE_BUILD)/scan_chains.txt)
 
 .PHONY: eco_patch
 eco_patch: $(ECO_DIR)/patched.def
@@ -68,7 +69,17 @@ $(ECO_DIR)/patched.def: $(ECO_DIR)/patch.stamp
 	@test -s $(ECO_DIR)/scan_chains.txt || { echo "eco_patch: the patch wrote no scan chain list"; exit 1; }
 
 $(ECO_DIR)/patch.stamp: FORCE
-	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/final.odb,$(call stage_settings,$(eco_patch_command)))
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/final.odb $(BASE_BUILD)/scan_chains.txt,$(call stage_settings,$(eco_patch_command)))
+
+# The patched netlist against the patched RTL, before any wire is drawn, so
+# that a wrong polarity or a wrong net stops the change here.
+eco_equivalence_command = $(call equivalence,$(realpath $(ECO_DIR))/equivalence,$(ECO_DIR)/patched.v,$(ECO_DIR)/synth/hints,$(ECO_RTL_FILES))
+
+.PHONY: eco_equivalence
+eco_equivalence: $(ECO_DIR)/equivalence/passed
+$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/patched.def $(ECO_DIR)/synth/synth.v
+	$(eco_equivalence_command)
+	@touch $@
 
 # -----------------------------------------------------------------------------
 # Routing with every other net held
