@@ -59,7 +59,7 @@ CI_RESULTS := $(BUILD)/ci
 # the recursive make, which must not start the sign-off checks too. A
 # pending metal-only change (eco/change.mk) adds its configuration's checks
 # on its patched sources.
-ECO_CI_CHECKS := lock,design,bench
+ECO_CI_CHECKS := lock,design,bench,faults
 CI_PARTS      := signoff flow_ci $(if $(ECO_CONFIG),eco)
 
 .PHONY: ci

@@ -322,7 +322,10 @@ The record's fields are listed below. Reserved bits are zero.
    * - [120:96]
      - ``total_1ss``
      - total of the last one-stream candidate
-   * - [127:121]
+   * - [121]
+     - ``table_new``
+     - the first searched user on the table of a commit's copy (section 5.4); from release 2.1
+   * - [127:122]
      - reserved
      - 
    * - [153:128]
@@ -336,6 +339,15 @@ The record's fields are listed below. Reserved bits are zero.
      - subchannel ``i``'s sum for the chosen candidate, upper six bits
 
 Ratings and levels of subchannels at or beyond ``S`` are zero.
+
+``table_new`` is 1 in the record of the first searched user whose
+candidates and rating use the active table of a commit's copy, and 0 in
+every other record. An error record keeps it 0, and the next searched user
+carries it instead. Two or more copies before the next searched user give
+one record with 1. After a core reset, the first searched user follows the
+commit that the reset requires, so it carries 1. The field was added in
+release 2.1 by a metal-only change; in earlier releases bit [121] is
+reserved and zero.
 
 3.3 Error record
 ----------------
@@ -516,6 +528,14 @@ changes. A commit that the core had not acknowledged when a ring reset
 began may or may not take effect, so the host commits again after a ring
 reset.
 
+The copy itself is not visible at the ring. From release 2.1 the record of
+the first searched user that uses a copied table carries ``table_new``
+(section 3.2), so firmware can tell which decisions follow a new table even
+where the new table gives the same records as the old, such as the commit
+of an unchanged table after a ring reset. Where a ring reset leaves it open
+whether a commit took effect, a record with ``table_new`` shows that its
+copy happened.
+
 6. Resets
 =========
 
@@ -576,7 +596,7 @@ below.
      - never the same bank: a bank is freed only after its user's last read
    * - active table
      - commit and search
-     - copy only at a boundary between users; every candidate of a user and its rating use one table
+     - copy only at a boundary between users; every candidate of a user and its rating use one table, and the first searched user after the copy carries ``table_new``
    * - staged table
      - ring write and commit copy
      - writes refused while a commit is pending

@@ -215,7 +215,9 @@ for one stream and by 16 for two, 6 bits.
 -------------------
 
 The record (interface document, section 3) is assembled by the rating and
-queued for ``dec_tdata``. The queue holds two records.
+queued for ``dec_tdata``. The queue holds two records. From release 2.1
+bit [121], ``table_new``, comes from a flag that the commit's copy sets
+and a searched user's hand-off takes (section 6.6).
 
 2.10 Offsets and feedback
 -------------------------
@@ -1143,6 +1145,9 @@ that covers each.
    * - rating ``read_index[1]`` inverted outside CHOOSE
      - CHOOSE clears the index before every READ, and the index is not read outside READ.
      - ``make mutant_proofs``
+   * - ``table_new`` flag not cleared by the core reset (release 2.1)
+     - After a core reset no user is taken until a commit has completed, and that commit's copy sets the flag anyway, so every record equals the correct design's.
+     - none at the ports; sign-off's equivalence of the ECO netlist with the patched RTL compares the flag's next state, reset included
 
 ``make clock_watch`` runs the workload in a wrapper of the testbench that
 looks inside the RTL. It fails when a gated branch clock or the bank write

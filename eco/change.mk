@@ -6,4 +6,4 @@
 # cover the windows that its rerouted nets cross.
 ECO_SCRIPT ?= eco/table_new.tcl
 ECO_CONFIG ?= signoff/buhl_la_eco.toml
-ECO_DRC_SEEDS ?=
+ECO_DRC_SEEDS ?= 1 4 10 11 19 20 23 24

@@ -34,22 +34,30 @@ eco_source:
 	@echo "eco_source: $(ECO_SRC) from $(ECO_PATCHES)"
 
 # -----------------------------------------------------------------------------
-# Synthesis of the patched RTL
+# Synthesized netlist of the patched RTL
 # -----------------------------------------------------------------------------
-# The netlist that sign-off's equivalence compares the patched layout with.
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-eco_synth_command = $(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL_FILES),$(ACTIVITY_VCD))
+# The netlist that sign-off's equivalence compares the patched layout with:
+# the base's synthesized netlist with the change's logic in new cells, made
+# by the patch script itself. A whole synthesis of the patched RTL
+# restructures unrelated logic, which the equivalence then has to prove
+# anew (it left a SINR multiplier undecided).
+ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')
+eco_synth_command = $(call layout,$(ECO_SCRIPT),$(ECO_DIR)/synth/patch.log,FLOW_BUILD=$(ECO_DIR)/synth ECO_BUILD=$(ECO_DIR)/synth \
+                      FLOW_NETLIST=$(BASE_BUILD)/synth/synth.v ECO_SYNTH_OUT=$(ECO_DIR)/synth/synth.v)
 
 .PHONY: eco_synth
 eco_synth: $(ECO_DIR)/synth/synth.v
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth/synth.stamp
-	@mkdir -p $(@D)
+	@test -n "$(ECO_SCRIPT)" || { echo "eco_synth: no ECO script is named"; exit 1; }
+	@mkdir -p $(@D) && rm -f $@
 	$(eco_synth_command)
+	@grep '^table_new:' $(ECO_DIR)/synth/patch.log
 
 # The base's files enter the keys by content only, so that an ECO never
-# starts a stage of the base. A missing one stops the key.
-$(ECO_DIR)/synth/synth.stamp: eco_source FORCE
-	+@$(call refresh_stamp,$(ECO_RTL_FILES) $(SDC_FILES) $(SDC_HELPER) tools/synth.tcl $(ACTIVITY_VCD),$(call stage_settings,$(eco_synth_command)))
+# starts a stage of the base.
+$(ECO_DIR)/synth/synth.stamp: FORCE
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/synth/synth.v,$(call stage_settings,$(eco_synth_command)))
 
 # -----------------------------------------------------------------------------
 # Patch on the base's final database
@@ -73,11 +81,11 @@ $(ECO_DIR)/patch.stamp: FORCE
 
 # The patched netlist against the patched RTL, before any wire is drawn, so
 # that a wrong polarity or a wrong net stops the change here.
-eco_equivalence_command = $(call equivalence,$(realpath $(ECO_DIR))/equivalence,$(ECO_DIR)/patched.v,$(ECO_DIR)/synth/hints,$(ECO_RTL_FILES))
+eco_equivalence_command = $(call equivalence,$(realpath $(ECO_DIR))/equivalence,$(ECO_DIR)/patched.v,$(BASE_BUILD)/synth/hints,$(ECO_RTL_FILES))
 
 .PHONY: eco_equivalence
 eco_equivalence: $(ECO_DIR)/equivalence/passed
-$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/patched.def $(ECO_DIR)/synth/synth.v
+$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/patched.def eco_source
 	$(eco_equivalence_command)
 	@touch $@
 
@@ -118,8 +126,8 @@ ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: eco_views eco_lef_unchanged eco_lef_unchanged_fails eco_build eco_signoff
 
-eco_views: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory views FLOW_BUILD=$(abspath $(ECO_DIR)) VIEWS_DIR=$(ECO_VIEWS)
+eco_views: $(ECO_DIR)/final.gds eco_source
+	$(MAKE) --no-print-directory views FLOW_BUILD=$(abspath $(ECO_DIR)) VIEWS_DIR=$(ECO_VIEWS) CHECK_BENCH="$(ECO_BENCH_FILES)"
 
 # A metal-only revision keeps the abstract of its base. The ECO's database
 # is read from its DEF, which lists the supply pins first, so the order of
@@ -158,7 +166,7 @@ eco_own_checks: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory -o $(abspath $(ECO_DIR))/place.odb -o $(abspath $(ECO_DIR))/final.odb scan_shift clock_skew \
 	  FLOW_BUILD=$(abspath $(ECO_DIR))
 	$(MAKE) --no-print-directory own_checks CHECK_FLOW=$(ECO_DIR) CHECK_FLOORPLAN=$(BASE_BUILD)/floorplan.odb \
-	  CHECKS_DIR=$(ECO_DIR)/checks CHECK_SPEF='$(ECO_SPEF)' CHECK_RTL="$(ECO_RTL_FILES)"
+	  CHECKS_DIR=$(ECO_DIR)/checks CHECK_SPEF='$(ECO_SPEF)' CHECK_RTL="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_BENCH_FILES)"
 
 # The base's chain lengths on the ECO's netlist must fail on exactly the
 # chains that the patch restitched, and pass on the others.
@@ -173,3 +181,5 @@ eco_chains_fails: $(ECO_DIR)/final.gds $(SHIFT_DIR)/cells.v
 	  echo "restitched: $$changed failed: $$failed"; test -n "$$changed" && test "$$changed" = "$$failed"
 
 eco_checks: eco_lef_unchanged eco_spare_report eco_own_checks eco_chains_fails
+
+include eco/watch.mk

@@ -9,8 +9,14 @@
 #   bit'  = hand-off ? flag & ~hand_error : bit
 #   held_data[121] D = bit
 #   dec_tdata[121] D = held select & held_data[121] | bit & record select
+# Given the base's synthesized netlist (FLOW_NETLIST) instead of its final
+# database, the same change is made with new cells, the flag on the core
+# clock and the bit on the rating branch clock as the patched RTL has them.
+# That netlist is the ECO's synthesized netlist, which sign-off's
+# equivalence compares with the patched layout.
 
 source flow/setup.tcl
+set netlist_only [expr {![info exists ::env(FLOW_DB)]}]
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -119,7 +125,6 @@ proc clock_gate_of {net} {
 # -----------------------------------------------------------------------------
 set rating_gate [cell u_gate_rating.u_icg]
 set table_gate  [cell u_gate_table.u_icg]
-set spare_gate  [cell spare_rating_clock_gate]
 
 # branch enables, each with the reset
 set rating_enable [pin_net $rating_gate ENA]
@@ -128,8 +133,11 @@ require_cone "rating branch enable" $rating_enable 6 {u_core_reset.stage2* u_sea
 require_cone "table branch enable" $table_enable 8 {u_core_reset.stage2* u_commit_core.ack* u_search.u_search.search_boundary*}
 
 # the synchronized core reset, as the spare gates take it
-set reset [pin_net $spare_gate ENA]
-require_cone "spare gate reset" $reset 8 {u_core_reset.stage2*}
+if {!$netlist_only} {
+  set spare_gate [cell spare_rating_clock_gate]
+  set reset [pin_net $spare_gate ENA]
+  require_cone "spare gate reset" $reset 8 {u_core_reset.stage2*}
+}
 
 # hand-off: the enable of the rating's capture gate
 set capture_gate [clock_gate_of [pin_net [register u_search.u_rating.user\[0\]] CLK]]
@@ -167,7 +175,7 @@ foreach {first second} {A1 A2 A2 A1 B1 B2 B2 B1} {
 if {$held_select eq "" || $record_select eq ""} {
   error "the selects of dec_tdata\[120\] were not found on [$select_gate getName]"
 }
-puts "table_new: hand-off [$hand_off getName], reset [$reset getName], rating enable [$rating_enable getName],\
+puts "table_new: hand-off [$hand_off getName], rating enable [$rating_enable getName],\
  table enable [$table_enable getName], held select [$held_select getName], record select [$record_select getName]"
 
 # -----------------------------------------------------------------------------
@@ -251,9 +259,17 @@ proc move_pin {iterm net} {
   $inst setDoNotTouch $inst_lock
 }
 
-# A logic spare takes its inputs in pin order and drives a new net.
+# A logic spare takes its inputs in pin order and drives a new net. A
+# netlist takes a new cell instead.
 proc place_gate {kind output inputs near} {
-  set spare [pick_spare $kind {*}[middle $near]]
+  if {$::netlist_only} {
+    set master [dict get {
+      inv INVx1 buf BUFx2 nor2 NOR2x1 nand3 NAND3x1 aoi21 AOI21x1 oai21 OAI21x1 ao21 AO21x1 ao22 AO22x1
+    } $kind]_ASAP7_75t_R
+    set spare [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${output}_cell]
+  } else {
+    set spare [pick_spare $kind {*}[middle $near]]
+  }
   set pins [dict get {
     inv {A} buf {A} nand2 {A B} nor2 {A B} nand3 {A B C} aoi21 {A1 A2 B} oai21 {A1 A2 B} ao21 {A1 A2 B}
     ao22 {A1 A2 B1 B2}
@@ -267,9 +283,15 @@ proc place_gate {kind output inputs near} {
   return $net
 }
 
-# A spare flop takes its D and gives its QN a new net.
-proc place_flop {output near} {
-  set spare [pick_spare flop {*}[middle $near]]
+# A spare flop takes its D and gives its QN a new net. A netlist takes a
+# new flop of the register's name on its branch clock instead.
+proc place_flop {output near register clock} {
+  if {$::netlist_only} {
+    set spare [odb::dbInst_create $::block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] $register]
+    move_pin [$spare findITerm CLK] $clock
+  } else {
+    set spare [pick_spare flop {*}[middle $near]]
+  }
   set net [odb::dbNet_create $::block $output]
   move_pin [$spare findITerm QN] $net
   lappend ::patch_log [format "%-24s %-22s %-28s (%.1f, %.1f)" $output [[$spare getMaster] getName] [$spare getName] {*}[centre $spare]]
@@ -282,13 +304,18 @@ proc place_flop {output near} {
 # The rating and table branch enables both hold the reset, so their OR is
 # the reset, a copy or any rating cycle, which covers every cycle in which
 # the flag or the bit can change. Only this gate's ENA leaves the reset net.
-set gate_enable [place_gate ao21 eco_table_new_gate_enable [list $rating_enable $rating_enable $table_enable] [list $spare_gate]]
+if {$netlist_only} {
+  set reset [place_gate inv eco_table_new_reset [list [pin_net [register u_core_reset.stage2] QN]] {}]
+} else {
+  puts "table_new: reset [$reset getName]"
+  set gate_enable [place_gate ao21 eco_table_new_gate_enable [list $rating_enable $rating_enable $table_enable] [list $spare_gate]]
+}
 
 # -----------------------------------------------------------------------------
 # Flag
 # -----------------------------------------------------------------------------
 set flag_near [list [driver_cell $hand_off] $hand_error [driver_cell $table_enable]]
-set flag [place_flop eco_table_new_flag_n $flag_near]
+set flag [place_flop eco_table_new_flag_n $flag_near u_search.table_new_flag [$block findNet clk]]
 set flag_n [pin_net $flag QN]
 set keep [place_gate aoi21 eco_table_new_keep [list $hand_off $hand_error_n $flag_n] [list $flag]]
 set load_n [place_gate nor2 eco_table_new_load_n [list $table_enable $keep] [list $flag]]
@@ -299,7 +326,7 @@ set flag_true [place_gate inv eco_table_new_flag [list $flag_n] [list $flag]]
 # Record bit
 # -----------------------------------------------------------------------------
 set bit_near [list [driver_cell $hand_off] $hand_error $flag $held_121 $dec_121]
-set bit [place_flop eco_table_new_bit_n $bit_near]
+set bit [place_flop eco_table_new_bit_n $bit_near u_search.u_rating.table_new [pin_net $rating_gate GCLK]]
 set bit_n [pin_net $bit QN]
 set take_n [place_gate nand3 eco_table_new_take_n [list $hand_off $hand_error_n $flag_true] [list $bit]]
 set bit_d [place_gate oai21 eco_table_new_bit_d [list $hand_off $bit_n $take_n] [list $bit]]
@@ -319,6 +346,12 @@ move_pin [$flag findITerm D] $flag_d
 move_pin [$bit findITerm D] $bit_d
 move_pin [$held_121 findITerm D] $bit_true
 move_pin [$dec_121 findITerm D] $dec_d
+
+if {$netlist_only} {
+  write_verilog $::env(ECO_SYNTH_OUT)
+  puts "table_new: [llength $patch_log] cells added to the synthesized netlist"
+  exit
+}
 move_pin [$spare_gate findITerm ENA] $gate_enable
 
 # -----------------------------------------------------------------------------

@@ -216,6 +216,7 @@ def read_def_nets(path, wanted):
         raise WindowError(f"no DEF {path}")
     units, die = None, None
     found = {}
+    pins = {}
     in_nets = False
     statement = None
     with open(path) as stream:
@@ -243,22 +244,28 @@ def read_def_nets(path, wanted):
             if statement is not None and stripped.endswith(";"):
                 tokens = " ".join(statement[1]).rstrip(";").split()
                 found[statement[0]] = route_shapes(tokens[2:])
+                ends = tokens.index("+") if "+" in tokens else len(tokens)
+                pins[statement[0]] = tokens[2:ends].count("(")
                 statement = None
 
     if units is None or die is None:
         raise WindowError(f"{path}: no UNITS or DIEAREA")
     if not in_nets:
         raise WindowError(f"{path}: no NETS section")
-    return units, die, found
+    return units, die, found, pins
 
 
 def needed_tiles(def_path, nets_path):
     names = read_net_names(nets_path)
-    units, die, found = read_def_nets(def_path, set(names))
+    units, die, found, pins = read_def_nets(def_path, set(names))
     missing = [name for name in names if name not in found]
     if missing:
         raise WindowError(f"{len(missing)} listed nets are not in {def_path}: {' '.join(missing[:8])}")
-    unrouted = [name for name in names if not found[name]]
+    # A net that the change left with one pin has nothing to route.
+    single = [name for name in names if not found[name] and pins[name] == 1]
+    if single:
+        print(f"note: {len(single)} listed nets keep one pin and no wiring: {' '.join(single)}")
+    unrouted = [name for name in names if not found[name] and pins[name] != 1]
     if unrouted:
         raise WindowError(f"{len(unrouted)} listed nets have no routing: {' '.join(unrouted[:8])}")
     if die[0] != 0 or die[1] != 0:
