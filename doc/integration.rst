@@ -558,25 +558,38 @@ Full scan uses the 8 chains listed below, between ``scan_in[i]`` and
 on ``ring_clk`` and the others on ``clk``. The scan flops have only an
 inverted output, so a chain of odd length returns its input inverted.
 ``scan_en`` also drives the test enable of every clock gate, so it must be
-held low in functional mode. The synchronizer stages are on no chain.
+held low in functional mode. The synchronizer stages are on no chain. The
+chains of releases 2.0 and 2.1 are listed below. Release 2.1 restitches
+the two spare flops that carry its ``table_new`` field into chains 5 and 6,
+so those two shift one more edge and in the other polarity, and the
+longest chain has 1,341 flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
-     - Polarity
+     - Flops (2.0)
+     - Flops (2.1)
+     - Polarity (2.1)
    * - 0, 2, 4
      - ``clk``
      - 1,339 each
+     - 1,339 each
      - inverting
-   * - 1, 3, 5, 6
+   * - 1, 3
      - ``clk``
      - 1,340 each
+     - 1,340 each
      - non-inverting
+   * - 5, 6
+     - ``clk``
+     - 1,340 each
+     - 1,341 each
+     - inverting
    * - 7
      - ``ring_clk``
+     - 1,264
      - 1,264
      - non-inverting
 

@@ -1057,11 +1057,16 @@ spare buffer, or a pair of inverters, of the rating clusters, never by a
 macro input and never by one inverter, which would turn the logic or the
 chain.
 
-**Polarity.** ASAP7's scan flops have only QN, and synthesis may store a
-register inverted. The patch reads each register's polarity from its name
-and its D cone where it uses the QN, and the patched netlist is proved
-equal to the patched RTL before routing (``make eco_equivalence``), so a
-wrong polarity stops the change before any wire is drawn.
+**Polarity and proof.** ASAP7's scan flops have only QN, and synthesis may
+store a register inverted. The patch takes each base register's QN as the
+complement of the register that its name gives, and the proof of the
+change is sign-off's: ``rtl`` compares the routed ECO with the patched RTL,
+and ``equiv`` compares it with the ECO's synthesized netlist. That netlist
+is release 2.0's synthesized netlist with the change made in new cells by
+the patch script itself (the flag on the core clock, the bit on the rating
+branch clock, as the patched RTL has them), because a whole synthesis of
+the patched RTL restructures logic that the change does not touch. The
+ECO's route takes under a minute, so a wrong polarity costs one route.
 
 **Loose ends.** The NOR2 that gave ``dec_tdata[121]`` its D keeps its
 inputs and loses its only load, and the tie cell of ``held_data[121]``

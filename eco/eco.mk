@@ -79,16 +79,6 @@ $(ECO_DIR)/patched.def: $(ECO_DIR)/patch.stamp
 $(ECO_DIR)/patch.stamp: FORCE
 	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/final.odb $(BASE_BUILD)/scan_chains.txt,$(call stage_settings,$(eco_patch_command)))
 
-# The patched netlist against the patched RTL, before any wire is drawn, so
-# that a wrong polarity or a wrong net stops the change here.
-eco_equivalence_command = $(call equivalence,$(realpath $(ECO_DIR))/equivalence,$(ECO_DIR)/patched.v,$(BASE_BUILD)/synth/hints,$(ECO_RTL_FILES))
-
-.PHONY: eco_equivalence
-eco_equivalence: $(ECO_DIR)/equivalence/passed
-$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/patched.def eco_source
-	$(eco_equivalence_command)
-	@touch $@
-
 # -----------------------------------------------------------------------------
 # Routing with every other net held
 # -----------------------------------------------------------------------------
@@ -126,14 +116,16 @@ ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: eco_views eco_lef_unchanged eco_lef_unchanged_fails eco_build eco_signoff
 
+# A metal-only revision keeps the abstract of its base. The ECO's database
+# is read from its DEF, which lists the supply pins first, so its abstract
+# is written back in the base's order once every statement is found equal.
 eco_views: $(ECO_DIR)/final.gds eco_source
 	$(MAKE) --no-print-directory views FLOW_BUILD=$(abspath $(ECO_DIR)) VIEWS_DIR=$(ECO_VIEWS) CHECK_BENCH="$(ECO_BENCH_FILES)"
+	python3 scripts/eco/lef_compare.py $(VIEWS_DIR)/buhl_la.lef $(ECO_VIEWS)/buhl_la.lef --reorder
 
-# A metal-only revision keeps the abstract of its base. The ECO's database
-# is read from its DEF, which lists the supply pins first, so the order of
-# the pins may differ.
 eco_lef_unchanged:
 	python3 scripts/eco/lef_compare.py $(VIEWS_DIR)/buhl_la.lef $(ECO_VIEWS)/buhl_la.lef
+	cmp $(VIEWS_DIR)/buhl_la.lef $(ECO_VIEWS)/buhl_la.lef
 
 # A copy of the abstract with one pin shape moved must fail.
 eco_lef_unchanged_fails:

@@ -161,3 +161,24 @@ built     = "build/eco/views/buhl_la_*.sdc"
 # -----------------------------------------------------------------------------
 # Faults of the patched bench: record bit 121 (interface, decision record)
 # -----------------------------------------------------------------------------
+# Each patch breaks one rule of the field; test=table_new must fail, and
+# the reset and backpressure runs catch some too.
+[[fault]]
+patch = "eco/faults/table_new_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_new_every_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_new_one_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_new_error_record.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/table_new_error_takes_flag.patch"
+fails = "bench"
