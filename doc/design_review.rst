@@ -556,3 +556,156 @@ with their outcome and the run that covers each, on the layout of release
        synchronizers was not computed (the kit gives no metastability
        figures).
      - ``make vt_units``; release notes, not checked
+
+6. Release 2.1 record field table_new
+=====================================
+
+Release 2.1 adds record bit [121] by a metal-only change of release 2.0's
+base (Buhl-LA specification, section 6.6). The change's plan was reviewed
+once before it was filed, and the five findings of that review (T1 to T5)
+are settled as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Finding
+     - Outcome
+     - Covered by
+   * - T1
+     - A flag behind one unit's spare gate, enabled by the reset or that
+       unit's branch enable, either never sets or never clears, while the
+       patched RTL, not gated that way, passes its bench.
+     - The rating spare gate's enable is the OR of the rating and the table
+       branch enables, which holds the reset, the copy and every hand-off;
+       only that gate's ENA moved.
+     - sign-off, ``equiv`` and ``rtl`` of the ECO netlist (next state of
+       both spare flops), ``gatesim`` on the ECO netlist
+   * - T2
+     - The bench cannot place a copy whose new table gives the same record
+       as the old.
+     - The bench takes the copy's place from the record that carries the
+       bit and checks the window, the single 1, the table from the 1 on and
+       the first searched record after a core reset.
+     - every bench run of the patched bench, ``test=table_new``
+   * - T3
+     - A fault "flag not cleared by a core reset" cannot fail the bench.
+     - That fault is "the flag taken by an error user"; the reset clear is
+       listed with the mutants that the ports cannot show (specification,
+       section 8).
+     - sign-off, ``faults`` of the ECO (5 of 5)
+   * - T4
+     - The ECO's own checks copied the base's chain list before the scan
+       shift simulation.
+     - The patch writes the ECO's chain list, and the ECO's scan shift reads
+       it; 2.0's lengths on the ECO netlist must fail on exactly the
+       restitched chains.
+     - ``make eco_own_checks`` (scan shift, 8 of 8), ``make eco_chains_fails``
+       (chains 5 and 6 fail)
+   * - T5
+     - One bit loaded at N+1's start and read at N's push gives N the 1 of
+       N+1.
+     - The flag is read and cleared at a searched user's hand-off, and the
+       rating's bit and the queue's two entries carry it to the record.
+     - ``test=table_new`` (commit between two users under full traffic,
+       commit with the queue full)
+
+The plan itself (specification, section 6.6, as first written) was then
+reviewed once by a reader with only the requirements, the interface
+document and the plan, who worked the copy against a user's start, an
+error user after a copy, backpressure with a flagged record waiting, a core
+reset in each cycle of the commit handshake, scan shift through the
+restitched chains, hold on the new short paths at FF and the spare gate's
+enable at 800 ps. The findings are listed below with their outcome and the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - No.
+     - Severity
+     - Finding
+     - Outcome
+     - Covered by
+   * - R53
+     - high
+     - If a copy could fall while a searched user's hand-off waits under
+       backpressure, that user would take the 1 of the next one.
+     - The search leaves its last state for the boundary only once its
+       hand-off has been taken, so no copy falls while a hand-off is
+       pending. The plan states the rule and a watch asserts it.
+     - ``make copy_watch`` (every bench run of the patched RTL);
+       ``test=table_new``, commit with the queue full
+   * - R54
+     - medium
+     - The copy against the cycle of a user's start was not stated.
+     - The copy and a user's start exclude each other in one cycle (the
+       start needs no pending request), and the plan says so.
+     - ``make copy_watch``
+   * - R55
+     - medium
+     - A copy in a reset cycle could leave the table valid with the flag
+       clear.
+     - The request's synchronizer is reset with the core, so a copy can fall
+       only in the first cycle of a reset, which the watch found (the reset
+       is asserted asynchronously); the flag's and the table-valid reset win
+       there, and the plan now says so.
+     - ``make copy_watch``; ``test=table_new``, core resets around a copy
+   * - R56
+     - high
+     - The interface document still gave bit [121] as reserved.
+     - Interface sections 3.2, 5.4 and 7 give the field and its rules.
+     - interface document; the patched bench checks [127:122] zero
+   * - R57
+     - medium
+     - Register polarity in the base was assumed from names.
+     - The patch takes each base register's QN as the complement of the
+       named register, and the routed ECO is proved against the patched RTL.
+     - sign-off, ``rtl`` and ``equiv`` of the ECO
+   * - R58
+     - medium
+     - Chain polarity and length after the restitch were not stated, and a
+       list written by the patch checks itself.
+     - The chain list gives each chain's length and polarity; the shift
+       simulation checks the netlist against it, and 2.0's lengths must fail
+       on the restitched chains.
+     - ``make eco_own_checks``, ``make eco_chains_fails``
+   * - R59
+     - medium
+     - Hold at FF on the new short paths had no figure, and a single
+       inverter would turn the logic or the chain.
+     - The flow timed every new endpoint after the first route; the flag's
+       chain link held 1.7 ps and took a spare buffer (12.5 ps). Hold fixes
+       are buffers or inverter pairs only.
+     - ``build/eco/patch_paths.rpt``; sign-off, ``slack`` (both modes, FF)
+   * - R60
+     - medium
+     - Old endpoints of the changed nets were not timed.
+     - Sign-off times every endpoint; the flow's worst setup and hold of the
+       ECO equal 2.0's.
+     - sign-off, ``slack``; ``runs/eco_table_new.rst``, section 3
+   * - R61
+     - low
+     - The timing estimates had no run behind them.
+     - The estimates are replaced by the routed ECO's figures.
+     - ``runs/eco_table_new.rst``, section 3
+   * - R62
+     - low
+     - The enable's coverage of every change of the flops rests on both
+       branch enables.
+     - Sign-off's equivalence proves the gated flops' next state against
+       the RTL's ungated flag.
+     - sign-off, ``equiv`` and ``rtl``
+   * - R63
+     - low
+     - Backpressure with records waiting needed a direct test.
+     - ``test=table_new`` holds ``dec_tready`` low with the queue full and
+       checks the records' order of bits.
+     - ``test=table_new``
+   * - R64
+     - low
+     - The orphaned NOR2 and tie cell, and a wording of 6.5.
+     - Both stay in place with their inputs; 6.5 is reworded.
+     - sign-off, ``structure``, ``lvs``

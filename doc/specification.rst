@@ -890,11 +890,15 @@ the boundary). The copy needs the boundary flag and a request without its
 acknowledge, while a user's start needs the boundary flag and no such
 request, so the two never fall in one cycle, and the first table read of
 the user that starts in the cycle after a copy sees the new table. The
-request's synchronizer is reset with the core, so no copy falls in a reset
-cycle. ``make copy_watch`` asserts all three on every bench run of the
-patched RTL: at each copy the search is at the boundary, no hand-off is
-pending, no searched user is between its start and its hand-off, and the
-core reset is low.
+request's synchronizer is reset with the core, so a copy can fall only in
+the first cycle of a core reset, before the synchronizer has cleared (the
+reset is asserted asynchronously); the flag's reset and the table-valid
+reset win in that cycle, so no record carries its 1, and the commit
+completes again after the reset (interface document, section 5.4).
+``make copy_watch`` asserts all three on every bench run of the patched
+RTL: at each copy the search is at the boundary, no hand-off is pending and
+no searched user is between its start and its hand-off, and no copy falls
+in a later reset cycle, in which the flag is clear.
 
 **Spares.** Both flops and their logic come from the rating unit's
 clusters (5 clusters, one SDFHx1 each), picked by query as the nearest free
@@ -908,59 +912,63 @@ that define it and stops if one does not match.
    * - Cell (spare type)
      - Function
      - Inputs (base nets)
-     - Expected cluster
+     - Spare used (release 2.1)
    * - gate enable (AO21, A inputs joined)
      - ``E = ena_rating | ena_table``
      - the rating branch gate's enable (``rating_wake | rst``) and the table
        branch gate's (``copy | rst``)
-     - rating 3, beside the rating spare gate
-   * - ``x`` (AOI21)
+     - ``spare_rating_3_ao21_2``
+   * - ``keep`` (AOI21)
      - ``flag & ~(hand-off & ~hand_error)``
      - hand-off (``hand_valid & hand_ready``, the rating capture gate's
        enable), ``hand_error``'s QN, the flag's QN
-     - rating 2
-   * - ``y`` (NOR2)
-     - ``~(ena_table | x)``
-     - table gate enable, ``x``
-     - rating 2
-   * - flag D (NOR2)
-     - ``~(rst | y)``: the reset into D and the hold multiplexer
-     - synchronized core reset, ``y``
-     - rating 2 or 3
+     - ``spare_rating_2_aoi21_0``
+   * - ``load_n`` (NOR2)
+     - ``~(ena_table | keep)``
+     - table gate enable, ``keep``
+     - ``spare_rating_2_nor2_0``
+   * - flag D (NOR2, or a NOR3 with its third input on the tie net)
+     - ``~(rst | load_n)``: the reset into D and the hold multiplexer
+     - synchronized core reset, ``load_n``
+     - ``spare_rating_2_nor3_0``
    * - flag (SDFHx1)
      - state, QN is ``~flag``
      - 
-     - rating 2, at (136.3, 65.1)
+     - ``spare_rating_2_flop`` at (137.0, 65.2)
    * - flag true (INV)
      - ``flag``
      - the flag's QN
-     - rating 2
-   * - ``n3`` (NAND3)
+     - ``spare_rating_2_inv_1``
+   * - ``take_n`` (NAND3)
      - ``~(hand-off & ~hand_error & flag)``
      - hand-off, ``hand_error``'s QN, flag true
-     - rating 4
+     - ``spare_rating_4_nand3_0``
    * - bit D (OAI21)
-     - ``~((hand-off | ~bit) & n3)``: the hold multiplexer
-     - hand-off, the bit's QN, ``n3``
-     - rating 4
+     - ``~((hand-off | ~bit) & take_n)``: the hold multiplexer
+     - hand-off, the bit's QN, ``take_n``
+     - ``spare_rating_4_oai21_0``
    * - bit (SDFHx1)
      - state, QN is ``~bit``
      - 
-     - rating 4, at (164.1, 79.1)
+     - ``spare_rating_4_flop`` at (164.8, 79.2)
    * - bit true (INV)
      - ``bit``, to ``held_data[121]`` D and the AO22
      - the bit's QN
-     - rating 5
+     - ``spare_rating_5_inv_1``
    * - held true (INV)
      - ``held_data[121]``
      - its QN
-     - rating 5
+     - ``spare_rating_5_inv_0``
    * - ``dec_tdata[121]`` D (AO22)
      - ``held_sel & held | bit & record_sel``
      - bit [120]'s selects, held true, bit true
-     - rating 5
+     - ``spare_rating_5_ao22_1``
+   * - scan links (BUF, two)
+     - each spare flop's QN to its chain successor's SI
+     - the flops' QN
+     - ``spare_rating_2_buf_0``, ``spare_rating_4_buf_0``
 
-That is 2 flops and 10 gates of the rating unit's 5 x 20 spares. In
+That is 2 flops, 10 gates and 2 buffers of the rating unit's 5 x 20 spares. The plan had a NOR2 for the flag's D; cluster 2's only NOR2 takes ``load_n``, so the flag's D takes cluster 2's NOR3 with its third input left on the tie net rather than cluster 3's NOR2 28 um away. The buffers were added after the first route, on which the direct link from the flag to its chain successor held 1.7 ps at FF (12.5 ps with the buffer). In
 release 2.0's netlist the hand-off is net ``_013195_`` (INV of ``~hand_valid
 | ~idle``), the table gate's enable ``_012451_`` (OR2 of the reset and the
 copy), the rating gate's enable ``net2653`` (OR5 of the reset, ``hand_valid``,
@@ -1126,6 +1134,8 @@ is listed below.
      - each reset alone in mid-traffic, both together, at minimum length, from a random start state, in each cycle of a commit handshake, and an access in the first cycle after each reset
    * - ``test=workload``
      - back-to-back worst-case users, then idle with both clocks running; prints ``FIGURE user_cycles N`` and the power windows
+   * - ``test=table_new`` (release 2.1)
+     - ``table_new`` at commits between users under full traffic, with the record queue full, before error users, two commits before one user, core resets around a copy and a ring reset in each core cycle of the commit handshake; every other run checks the bit in every record too
 
 The testbench sees the block at its ports only, and it also runs on
 netlists. Some mutants drawn by the sign-off mutant check change no port

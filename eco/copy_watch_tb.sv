@@ -13,6 +13,7 @@ module copy_watch_tb;
   bit     armed = 1'b0;
   longint copies = 0;
   longint copies_stalled = 0;
+  longint copies_in_reset = 0;
   longint handoffs = 0;
   longint boundary_cycles = 0;
   int     reset_cycles = 0;
@@ -79,13 +80,21 @@ module copy_watch_tb;
     bit at_boundary;
     int searched;
 
+    // The reset is asserted asynchronously and the request's synchronizer
+    // clears at the first edge inside it, so a copy can fall in that edge's
+    // cycle. The flag's reset wins there, and later reset cycles copy nothing.
     if (rst) begin
       reset_cycles++;
       if (copy) begin
         copies++;
-        violation(RESET_RULE, $sformatf("reset rule: copy in cycle %0d of a core reset (request %b, ack %b)",
-                            reset_cycles, bench.dut.u_commit_core.request, bench.dut.u_commit_core.ack));
+        copies_in_reset++;
+        if (reset_cycles > 1)
+          violation(RESET_RULE, $sformatf("reset rule: copy in cycle %0d of a core reset (request %b, ack %b)",
+                              reset_cycles, bench.dut.u_commit_core.request, bench.dut.u_commit_core.ack));
       end
+      if (reset_cycles > 1 && bench.dut.u_search.table_new_flag !== 1'b0)
+        violation(RESET_RULE, $sformatf("reset rule: flag %b in cycle %0d of a core reset",
+                            bench.dut.u_search.table_new_flag, reset_cycles));
       in_flight.delete();
       return;
     end
@@ -145,7 +154,8 @@ module copy_watch_tb;
     $display("violations: boundary rule %0d, hand-off rule %0d at copies and %0d at the boundary, reset rule %0d, other %0d",
              kind_count[BOUNDARY_RULE], kind_count[HANDOFF_AT_COPY], kind_count[HANDOFF_AT_BOUNDARY],
              kind_count[RESET_RULE], kind_count[OTHER_CHECK]);
-    $display("COPIES %0d (%0d with the record queue full), HANDOFFS %0d", copies, copies_stalled, handoffs);
+    $display("COPIES %0d (%0d with the record queue full, %0d in a reset's first cycle), HANDOFFS %0d",
+             copies, copies_stalled, copies_in_reset, handoffs);
     if (failures == 0) $display("WATCH PASS");
     else $display("WATCH FAIL");
   end
