@@ -172,6 +172,6 @@ eco_chains_fails: $(ECO_DIR)/final.gds $(SHIFT_DIR)/cells.v
 	  failed=$$(sed -n 's/^FAIL chain \([0-9]*\):.*/\1/p' $(ECO_DIR)/check_bad/base_chains.log | sort -u | tr '\n' ' '); \
 	  echo "restitched: $$changed failed: $$failed"; test -n "$$changed" && test "$$changed" = "$$failed"
 
-eco_checks: eco_lef_unchanged eco_spare_report eco_own_checks eco_chains_fails
+eco_checks: eco_lef_unchanged eco_spare_report eco_own_checks eco_chains_fails copy_watch
 
 include eco/watch.mk
