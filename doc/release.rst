@@ -7,7 +7,8 @@ The hard macro ``buhl_la`` was released as 1.0, described in sections 1 to
 base layers carry spare cells (section 5), and as 1.3, which changes the
 offset range in metal only (section 6), all four at 1.125 GHz. Release 2.0
 runs at 1.25 GHz on new base layers with the outline, pins and function of
-1.3 (section 7).
+1.3 (section 7), and release 2.1 adds the record field ``table_new`` to it
+in metal only (section 8).
 
 1. Contents
 ===========
@@ -580,3 +581,118 @@ does not bear on its own sign-off.
   mutants, the search stages without a register proof, LVS without
   devices and the untried use of a spare flop stand (sections 3, 4.4 and
   5.3).
+
+8. Release 2.1
+==============
+
+Release 2.1 adds bit [121] of the decision record, ``table_new``, by a
+metal-only change of release 2.0's base layers. It takes the place of 2.0
+in the SoC with no change of the outline, pins, supply straps, abstract or
+port timing budgets, and the base layers are 2.0's cell for cell.
+
+Release 2.1 is commit a5891de. ``make release`` in a clean clone of it,
+with the lock beside the clone, builds 2.0's base from an empty build,
+fails where it differs from 2.0's digest in any cell or layer, applies the
+change, and runs sign-off's release bars on both configurations. The
+figures below are those of the ECO on that commit
+(``runs/eco_table_new.rst``).
+
+8.1 At the ports
+----------------
+
+``table_new`` is 1 in the record of the first searched user whose
+candidates and rating use the active table of a commit's copy, and 0 in
+every other record (Buhl-LA interface, section 3.2). An error record keeps
+it 0 and the next searched user carries it. Two or more commits before the
+next searched user give one record with 1, and after a core reset the
+first searched user, which follows the commit that the reset requires,
+carries 1. Bits [127:122] stay reserved and zero, and nothing else changes
+at the ports.
+
+Firmware can read from the field which decisions use a new table, also
+where the new table gives the same records as the old, such as the commit
+of an unchanged table after a ring reset. Where a ring reset leaves it open
+whether a commit took effect (interface, section 5.4), a record with
+``table_new`` shows that its copy happened. In releases up to 2.0 bit [121]
+is zero.
+
+8.2 Masks and views
+-------------------
+
+The change reconnects 14 spare cells of the rating unit and the rating
+spare gate, and 34 nets are rerouted on M1 to M7. The masks of M1 to M7 and
+V1 to V6 change; M8, M9, V7 and V8 and every cell stay as in 2.0, as
+sign-off's frozen check and the layout comparison found. The views are
+listed below against 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Against 2.0
+   * - LEF abstract
+     - ``eco/views/buhl_la.lef``
+     - byte-equal
+   * - Liberty, SS and FF
+     - ``eco/views/buhl_la_ss.lib``, ``buhl_la_ff.lib``
+     - ``dec_tdata[121]`` keeps its clock-to-output arc and loses the
+       ``same_signal`` tie to the reserved ``dec_tdata[159]``; the arcs are
+       characterized again from the ECO's extraction
+   * - SDC of the ports
+     - ``eco/views/buhl_la_func.sdc``, ``buhl_la_shift.sdc``
+     - the same budgets, written from the ECO's layout
+   * - GDS, netlist, parasitics
+     - built by ``make eco_views``
+     - the ECO's layout
+
+8.3 Spares
+----------
+
+The change uses 2 spare flops, 10 logic spares and 2 buffers of the rating
+unit's five clusters and moves the rating spare gate's enable to the OR of
+the rating and table branch enables (Buhl-LA specification, section 6.6).
+The spares left by unit are listed below (``runs/eco_table_new_spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic spares and flops left
+     - Spare flops left
+   * - rating
+     - 81 of 95
+     - 3 of 5
+   * - offsets, front end
+     - 76 each
+     - 4 each
+   * - search, ring
+     - 95 each
+     - 5 each
+   * - tables
+     - 133
+     - 7
+   * - SINR unit
+     - 114
+     - 6
+   * - crossbar, lanes, tree
+     - 38, 57, 19
+     - 2, 3, 1
+
+8.4 Scan chains
+---------------
+
+The two used spare flops are restitched into chains 5 and 6, which grow
+from 1,340 to 1,341 flops and invert. The other chains keep 2.0's lengths,
+so the longest chain has 1,341 flops (Buhl-LA integration, section 5).
+
+8.5 Figures
+-----------
+
+Every target of 2.0 holds on the ECO's layout: setup +28.6 ps at SS and
+hold +8.9 ps at FF at 800 ps, 49.08 mW in sign-off's power check, 0.96% of
+static drop, core-clock skew 23.3 ps, clock-pin slew 47.2 ps at TT, idle
+3.6% of full load, 98.55% of flops behind clock gates, SLVT 8.36%, DRC
+clean in the sampled windows and in every window that a changed net
+crosses, LVS clean, 2,130 cycles per user and a turnaround of 12 cycles.
+The README lists every target against 2.0.

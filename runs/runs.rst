@@ -313,3 +313,13 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0
      - 11,124
      - ``runs/speed_grade.rst``
+   * - record field table_new on 2.0's base, metal only (ECO of release 2.1)
+     - 12
+     - sign-off of the ECO's configuration
+     - +28.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 11,124
+     - ``runs/eco_table_new.rst``
