@@ -591,11 +591,12 @@ in the SoC with no change of the outline, pins, supply straps, abstract or
 port timing budgets, and the base layers are 2.0's cell for cell.
 
 Release 2.1 is commit a5891de. ``make release`` in a clean clone of it,
-with the lock beside the clone, builds 2.0's base from an empty build,
-fails where it differs from 2.0's digest in any cell or layer, applies the
-change, and runs sign-off's release bars on both configurations. The
-figures below are those of the ECO on that commit
-(``runs/eco_table_new.rst``).
+with the lock beside the clone, built 2.0's base from an empty build, found
+it equal to 2.0's digest in every cell and layer, applied the change, and
+gave ``SIGNOFF PASS`` under sign-off's release bars for both configurations
+with nothing pending (31 checks passed for the base, 32 for the ECO). The
+figures below are that run's, which equal those of the ECO in
+``runs/eco_table_new.rst``.
 
 8.1 At the ports
 ----------------
