@@ -54,21 +54,31 @@ check_periods_fails:
 CI_CHECKS  := lock,design,bench,mutants,coverage,faults
 CI_RESULTS := $(BUILD)/ci
 
-# Every part runs whatever the others give, and the summary comes from their
-# exit codes. The codes pass through files because make -n runs the line of
-# the recursive make, which must not start the sign-off checks too. A
-# pending metal-only change (eco/change.mk) adds its configuration's checks
-# on its patched sources.
-ECO_CI_CHECKS := lock,design,bench,faults
-CI_PARTS      := signoff flow_ci $(if $(ECO_CONFIG),eco)
+# The parts run side by side, each with its own pinned share of the 15
+# cores and its own log, and every part runs whatever the others give. The
+# summary comes from their exit codes, which pass through files because
+# make -n runs the lines of the recursive make. A pending metal-only change
+# (eco/change.mk) adds its configuration's checks on its patched sources.
+ECO_CI_CHECKS   := lock,design,bench,faults
+CI_PARTS        := signoff flow_ci $(if $(ECO_CONFIG),eco)
+CI_SIGNOFF_JOBS := 6
+CI_ECO_JOBS     := 6
+CI_FLOW_THREADS := 3
 
-.PHONY: ci
+# A part's make is named through CI_MAKE, so that make -n prints the part
+# instead of running it.
+CI_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: ci ci_parts ci_signoff ci_eco ci_flow_ci
+
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	signoff run signoff/buhl_la.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci; echo $$? > $(CI_RESULTS)/signoff.exit
-	$(if $(ECO_CONFIG),{ $(MAKE) --no-print-directory eco_source && \
-	  signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_eco; }; echo $$? > $(CI_RESULTS)/eco.exit)
-	$(MAKE) --no-print-directory flow_ci; status=$$?; mkdir -p $(CI_RESULTS) && echo $$status > $(CI_RESULTS)/flow_ci.exit
+	$(MAKE) --no-print-directory -j 3 ci_parts
+	@for part in $(CI_PARTS); do \
+	  echo "==== ci part $$part: $$(cat $(CI_RESULTS)/$$part.time 2>/dev/null || echo 'no time') ===="; \
+	  if [ "$$(cat $(CI_RESULTS)/$$part.exit 2>/dev/null)" = 0 ]; then grep -E '^SIGNOFF|^(PASS|FAIL)' $(CI_RESULTS)/$$part.log | tail -n 5; \
+	  else tail -n 60 $(CI_RESULTS)/$$part.log 2>/dev/null; fi; \
+	done
 	@passed=0; failed=0; \
 	  for part in $(CI_PARTS); do \
 	    code=$$(cat $(CI_RESULTS)/$$part.exit 2>/dev/null || echo missing); \
@@ -77,3 +87,20 @@ ci:
 	  done; \
 	  echo "$$passed passed, $$failed failed"; \
 	  [ "$$failed" = 0 ]
+
+ci_parts: ci_signoff ci_flow_ci $(if $(ECO_CONFIG),ci_eco)
+
+# part name, commands
+ci_part = start=$$(date +%s); { $(2); } > $(CI_RESULTS)/$(1).log 2>&1; status=$$?; \
+  echo $$status > $(CI_RESULTS)/$(1).exit; echo "$$(( $$(date +%s) - start )) s" > $(CI_RESULTS)/$(1).time; \
+  echo "ci: $(1) ended with exit $$status after $$(cat $(CI_RESULTS)/$(1).time)"
+
+ci_signoff:
+	@$(call ci_part,signoff,signoff run signoff/buhl_la.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff_ci)
+
+ci_eco:
+	@$(call ci_part,eco,$(CI_MAKE) eco_source && \
+	  signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(CI_ECO_JOBS) --out $(BUILD)/signoff_ci_eco)
+
+ci_flow_ci:
+	@$(call ci_part,flow_ci,$(CI_MAKE) flow_ci FLOW_THREADS=$(CI_FLOW_THREADS))
