@@ -255,9 +255,20 @@ flow_ci: check_periods check_periods_fails check_pins_fails place equivalence ea
 # -----------------------------------------------------------------------------
 SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/buhl_la
 
-.PHONY: worst_paths
+WORST_PATHS_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: worst_paths worst_paths_eco
 worst_paths:
-	python3 scripts/worst_paths.py $(SIGNOFF_RUN_DIR) $$(git rev-parse --short HEAD) runs/worst_paths.rst
+	python3 scripts/worst_paths.py $(SIGNOFF_RUN_DIR) $(WORST_PATHS_COMMIT) runs/worst_paths.rst
+
+# The change's whole run, with every endpoint of the nets that it rerouted
+ECO_RUN_DIR ?= $(BUILD)/signoff/buhl_la_eco
+
+worst_paths_eco:
+	python3 scripts/worst_paths.py $(ECO_RUN_DIR) $(WORST_PATHS_COMMIT) runs/worst_paths_eco.rst \
+	  --title "Run record: worst paths at sign-off of the metal-only change" \
+	  --run "the whole sign-off run of the change's configuration" --target worst_paths_eco \
+	  --nets $(ECO_DIR)/changed_nets.txt --def $(ECO_DIR)/final.def
 
 # -----------------------------------------------------------------------------
 # Sign-off
