@@ -76,7 +76,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci_parts
 	@for part in $(CI_PARTS); do \
 	  echo "==== ci part $$part: $$(cat $(CI_RESULTS)/$$part.time 2>/dev/null || echo 'no time') ===="; \
-	  if [ "$$(cat $(CI_RESULTS)/$$part.exit 2>/dev/null)" = 0 ]; then grep -E '^SIGNOFF|^(PASS|FAIL)' $(CI_RESULTS)/$$part.log | tail -n 5; \
+	  if [ "$$(cat $(CI_RESULTS)/$$part.exit 2>/dev/null)" = 0 ]; then grep -E '^(SIGNOFF|PASS)' $(CI_RESULTS)/$$part.log | tail -n 5; \
 	  else tail -n 60 $(CI_RESULTS)/$$part.log 2>/dev/null; fi; \
 	done
 	@passed=0; failed=0; \
