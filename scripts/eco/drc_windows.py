@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 # =============================================================================
-# drc_windows.py : sampled DRC windows against an ECO's rerouted nets
+# drc_windows.py : sign-off DRC windows against the tiles they must cover
 # =============================================================================
 import argparse
 import glob
 import hashlib
-import itertools
 import json
 import math
 import os
@@ -130,6 +129,8 @@ def read_tiles(path):
             if tag:
                 tags[tag.group(1)] = tag.group(2).strip()
                 continue
+            if line.startswith("#"):
+                continue
             fields = line.split()
             if fields:
                 tiles.append((int(fields[0]), int(fields[1])))
@@ -237,7 +238,10 @@ def read_def_nets(path, wanted):
             if stripped.startswith("- "):
                 name = stripped.split()[1]
                 plain = name.replace("\\", "")
-                key = name if name in wanted else plain if plain in wanted else None
+                if wanted is None:
+                    key = plain
+                else:
+                    key = name if name in wanted else plain if plain in wanted else None
                 statement = [key, [stripped]] if key else None
             elif statement is not None:
                 statement[1].append(stripped)
@@ -500,6 +504,8 @@ def probe_seed(config, seed, out_dir, cores, grid, timeout, lock):
     if count != expected:
         raise WindowError(f"probe seed {seed}: {count} windows written, {expected} expected")
     _, windows = run_windows(out_dir, grid)
+    # A probe's windows take about 0.5 GB, and only their tiles are kept.
+    shutil.rmtree(out_dir, ignore_errors=True)
     with lock:
         print(f"probe seed {seed}: {count} windows in {written:.0f} s, run stopped", flush=True)
     return grid, windows, written
@@ -517,6 +523,20 @@ def mode_needed(arguments):
     text = write_tiles(arguments.out, grid, nets_in, comments, extra)
     sys.stdout.write(text)
     print(f"needed: {len(nets_in)} of {grid.tile_count()} tiles carry the wiring of {net_count} nets")
+    return 0
+
+
+def mode_every(arguments):
+    units, die, _, _ = read_def_nets(arguments.def_path, set())
+    if die[0] != 0 or die[1] != 0:
+        raise WindowError(f"{arguments.def_path}: die does not start at the origin: {die}")
+    grid = Grid(die[2] / units, die[3] / units)
+    tiles = [(column, row) for column in range(grid.columns) for row in range(grid.rows)]
+    comments = [f"def {arguments.def_path} sha256 {file_sha256(arguments.def_path)}",
+                f"every tile of the die"]
+    write_tiles(arguments.out, grid, tiles, comments)
+    print(f"every: {len(tiles)} tiles of {grid.tile_width:.4f} x {grid.tile_height:.4f} um "
+          f"on a die of {grid.width:.3f} x {grid.height:.3f} um")
     return 0
 
 
@@ -566,6 +586,9 @@ def mode_cover(arguments):
             all_windows += windows
             if counts is None:
                 failures.append(f"seed {seed}: the report gives no window count")
+            elif arguments.tiles is not None and counts[1] != arguments.tiles:
+                failures.append(f"seed {seed}: the report's die has {counts[1]} windows, "
+                                f"the seed list was chosen for {arguments.tiles}")
             elif counts != (len(windows), grid.tile_count()):
                 failures.append(f"seed {seed}: the report counts {counts[0]} of {counts[1]} windows, "
                                 f"the folder holds {len(windows)} of {grid.tile_count()}")
@@ -596,18 +619,73 @@ def mode_cover(arguments):
     return 0
 
 
+def read_probe(path, grid, layout_hash):
+    """Tiles of an earlier probe of the same layout, or None."""
+    if not os.path.isfile(path):
+        return None
+    try:
+        probe_grid, tiles, tags, _ = read_tiles(path)
+    except WindowError:
+        return None
+    if not probe_grid.same(grid) or tags.get("layout") != layout_hash:
+        return None
+    return set(tiles)
+
+
+def greedy_cover(drawn, needed):
+    """Seeds whose tiles hold every needed tile: two greedy orders, each pruned, the smaller kept."""
+    def prune(chosen):
+        for seed in sorted(chosen, key=lambda seed: len(drawn[seed] & needed)):
+            rest = set().union(*(drawn[other] for other in chosen if other != seed))
+            if needed <= rest:
+                chosen = [other for other in chosen if other != seed]
+        return sorted(chosen)
+
+    def most_new():
+        left, chosen = set(needed), []
+        while left:
+            seed = max(sorted(drawn), key=lambda seed: len(drawn[seed] & left))
+            chosen.append(seed)
+            left -= drawn[seed]
+        return chosen
+
+    def rarest_first():
+        left, chosen = set(needed), []
+        while left:
+            rarest = min(sorted(left), key=lambda tile: sum(tile in tiles for tiles in drawn.values()))
+            seed = max(sorted(seed for seed in drawn if rarest in drawn[seed]), key=lambda seed: len(drawn[seed] & left))
+            chosen.append(seed)
+            left -= drawn[seed]
+        return chosen
+
+    return min((prune(most_new()), prune(rarest_first())), key=lambda chosen: (len(chosen), chosen))
+
+
 def mode_probe(arguments):
-    grid, needed, _, notes = read_tiles(arguments.needed)
+    grid, needed_list, tags, notes = read_tiles(arguments.needed)
+    needed = set(needed_list)
+    layout_hash = re.search(r"sha256 ([0-9a-f]{64})", tags.get("def", ""))
+    layout_hash = layout_hash.group(1) if layout_hash else "unknown"
     os.makedirs(arguments.work, exist_ok=True)
     lock = threading.Lock()
     drawn = {}
     times = []
     failures = []
-    seeds = list(arguments.seeds)
+    seeds = []
+
+    # Probes of the same layout are kept and read again.
+    for seed in arguments.seeds:
+        tiles = read_probe(os.path.join(arguments.work, f"probe_{seed}.txt"), grid, layout_hash)
+        if tiles is None:
+            seeds.append(seed)
+        else:
+            drawn[seed] = tiles
+    if drawn:
+        print(f"probe: {len(drawn)} seeds read from earlier probes of this layout")
 
     def covered():
         union = set().union(*drawn.values()) if drawn else set()
-        return all(tile in union for tile in needed)
+        return needed <= union
 
     def worker():
         while True:
@@ -625,12 +703,13 @@ def mode_probe(arguments):
                 return
             tiles = {tile for _, tile, _ in windows}
             write_tiles(os.path.join(arguments.work, f"probe_{seed}.txt"), grid, tiles,
-                        [f"probe of seed {seed}: {len(tiles)} windows"])
+                        [f"layout {layout_hash}", f"probe of seed {seed}: {len(tiles)} windows"])
             with lock:
                 drawn[seed] = tiles
                 times.append(seconds)
-                hits = [tile_name(tile) for tile in sorted(needed) if tile in tiles]
-                print(f"probe seed {seed}: needed tiles drawn: {' '.join(hits) or 'none'}", flush=True)
+                union = set().union(*drawn.values())
+                print(f"probe seed {seed}: {len(needed & tiles)} needed tiles, "
+                      f"{len(needed & union)} of {len(needed)} drawn by {len(drawn)} seeds", flush=True)
 
     threads = [threading.Thread(target=worker) for _ in range(arguments.parallel)]
     for thread in threads:
@@ -643,24 +722,135 @@ def mode_probe(arguments):
     if failures:
         return 1
 
-    # Fewest seeds, and among those the smallest
-    chosen = []
-    if covered():
-        for size in range(1, len(drawn) + 1):
-            sets = (group for group in itertools.combinations(sorted(drawn), size)
-                    if all(any(tile in drawn[seed] for seed in group) for tile in needed))
-            chosen = next(sets, None)
-            if chosen:
-                break
-    labels = {seed: str(seed) for seed in drawn}
     seeds_of = {tile: [seed for seed in sorted(drawn) if tile in drawn[seed]] for tile in needed}
-    print("\n".join(cover_table(grid, needed, notes, seeds_of, labels)))
+    labels = {seed: str(seed) for seed in drawn}
+    if arguments.table:
+        print("\n".join(cover_table(grid, needed, notes, seeds_of, labels)))
+    rare = sorted(needed, key=lambda tile: (len(seeds_of[tile]), tile))[:12]
+    print("probe: rarest tiles " + ", ".join(f"{tile_name(tile)} ({len(seeds_of[tile])})" for tile in rare)
+          + f" of {len(drawn)} seeds")
     if times:
-        print(f"probe: {len(times)} seeds, {min(times):.0f} to {max(times):.0f} s each to write the windows")
+        print(f"probe: {len(times)} seeds run, {min(times):.0f} to {max(times):.0f} s each to write the windows")
     if not covered():
-        print(f"FAIL probe: seeds {' '.join(map(str, sorted(drawn)))} leave needed tiles undrawn")
+        undrawn = [tile_name(tile) for tile in sorted(needed) if not seeds_of[tile]]
+        print(f"FAIL probe: {len(drawn)} seeds leave {len(undrawn)} needed tiles undrawn: {' '.join(undrawn)}")
         return 1
+    chosen = greedy_cover(drawn, needed)
+    for seed in chosen:
+        only = sorted(tile for tile in needed & drawn[seed] if not any(tile in drawn[other] for other in chosen if other != seed))
+        print(f"seed {seed}: {len(needed & drawn[seed])} tiles, {len(only)} drawn by no other chosen seed")
     print(f"seeds: {' '.join(map(str, chosen))}")
+    return 0
+
+
+def mode_current(arguments):
+    """A finished drc run that judged these very files, so that it need not run again."""
+    path = os.path.join(arguments.run, "report.json")
+    if not os.path.isfile(path):
+        print(f"current: {arguments.run} has no report")
+        return 1
+    with open(path) as stream:
+        report = json.load(stream)
+    if report.get("checks", {}).get("drc", {}).get("status") not in ("pass", "fail"):
+        print(f"current: {arguments.run} has no finished drc check")
+        return 1
+    inputs = report.get("inputs", {})
+    for name in arguments.file:
+        if inputs.get(name) != file_sha256(name):
+            print(f"current: {arguments.run} judged another {name}")
+            return 1
+    print(f"current: {arguments.run} judged these files")
+    return 0
+
+
+# -----------------------------------------------------------------------------
+# Markers of several runs, each counted once over the die
+# -----------------------------------------------------------------------------
+def run_markers(run_dir):
+    """Judged rules of a run's report and the markers of its violations.txt."""
+    path = os.path.join(run_dir, "report.json")
+    if not os.path.isfile(path):
+        raise WindowError(f"{run_dir}: no report.json")
+    with open(path) as stream:
+        drc = json.load(stream).get("checks", {}).get("drc")
+    if drc is None:
+        raise WindowError(f"{run_dir}: report.json has no drc check")
+    judged = {item["name"].split("/", 1)[1] for item in drc.get("items", [])
+              if item.get("name", "").startswith("rule/") and item.get("status") != "pass"}
+    stock_figure = drc.get("figures", {}).get("drc_stock_markers", {}).get("value")
+    listing = os.path.join(run_dir, "drc", "violations.txt")
+    if not os.path.isfile(listing):
+        raise WindowError(f"{run_dir}: no drc/violations.txt")
+    markers = set()
+    with open(listing) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                raise WindowError(f"{listing}:{number}: unread line {line.strip()!r}")
+            markers.add((fields[0], tuple(float(value) for value in fields[1:])))
+    return judged, markers, stock_figure
+
+
+def nets_under(def_path, boxes):
+    """Routed nets whose wiring passes within 0.1 um of each box."""
+    units, _, found, _ = read_def_nets(def_path, None)
+    under = {box: set() for box in boxes}
+    for name, shapes in found.items():
+        for _, x0, y0, x1, y1 in shapes:
+            wire = (min(x0, x1) / units - 0.1, min(y0, y1) / units - 0.1,
+                    max(x0, x1) / units + 0.1, max(y0, y1) / units + 0.1)
+            for box in boxes:
+                if wire[0] <= box[2] and box[0] <= wire[2] and wire[1] <= box[3] and box[1] <= wire[3]:
+                    under[box].add(name)
+    return under
+
+
+def mode_markers(arguments):
+    grid, needed, _, _ = read_tiles(arguments.needed)
+    judged, markers, failures = set(), set(), []
+    for seed, run_dir in arguments.run:
+        try:
+            run_judged, run_set, stock_figure = run_markers(run_dir)
+        except WindowError as error:
+            failures.append(f"seed {seed}: {error}")
+            continue
+        judged |= run_judged
+        counted = sum(1 for rule, _ in run_set if rule not in run_judged)
+        if stock_figure is not None and stock_figure > counted:
+            failures.append(f"seed {seed}: the report counts {stock_figure} stock markers, violations.txt lists {counted}")
+        markers |= run_set
+
+    by_rule = {}
+    for rule, box in markers:
+        by_rule.setdefault(rule, []).append(box)
+    lines = [f"markers of {len(arguments.run)} runs over {len(needed)} tiles, each marker counted once",
+             f"{'rule':<16} {'markers':>8}  judged"]
+    for rule in sorted(by_rule):
+        lines.append(f"{rule:<16} {len(by_rule[rule]):8d}  {'yes' if rule in judged else 'no (stock)'}")
+    stock = sum(len(boxes) for rule, boxes in by_rule.items() if rule not in judged)
+    lines.append(f"stock markers: {stock} in {sum(1 for rule in by_rule if rule not in judged)} rules, not judged")
+
+    violations = sorted((rule, box) for rule, box in markers if rule in judged)
+    lines.append(f"violations: {len(violations)} in rules {' '.join(sorted(judged)) or 'none'}")
+    if violations:
+        boxes = [box for _, box in violations]
+        under = nets_under(arguments.def_path, boxes) if arguments.def_path else {}
+        for rule, box in violations:
+            column = min(int((box[0] + box[2]) / 2 / grid.tile_width), grid.columns - 1)
+            row = min(int((box[1] + box[3]) / 2 / grid.tile_height), grid.rows - 1)
+            nets = " ".join(sorted(under.get(box, ()))[:6]) or "no routed net"
+            lines.append(f"  {rule} layer {rule.split('.')[0]} at {box_text(box)} um, tile {column},{row}, nets {nets}")
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if arguments.out:
+        with open(arguments.out, "w") as stream:
+            stream.write(text)
+    for failure in failures:
+        print(f"FAIL drc markers: {failure}")
+    if failures or violations:
+        print(f"FAIL drc markers: {len(violations)} violations, {len(failures)} unread runs")
+        return 1
+    print(f"PASS drc markers: no violation; {stock} stock markers")
     return 0
 
 
@@ -673,6 +863,10 @@ def main():
     needed.add_argument("--nets", required=True)
     needed.add_argument("--out")
 
+    every = modes.add_parser("every", help="every tile of the die of a DEF")
+    every.add_argument("--def", dest="def_path", required=True)
+    every.add_argument("--out", required=True)
+
     drawn = modes.add_parser("drawn", help="tiles that one run's drc folder drew")
     drawn.add_argument("run")
     drawn.add_argument("--out")
@@ -680,6 +874,7 @@ def main():
     cover = modes.add_parser("cover", help="needed tiles against the windows of several runs")
     cover.add_argument("--needed", required=True)
     cover.add_argument("--run", nargs=2, action="append", required=True, metavar=("SEED", "FOLDER"))
+    cover.add_argument("--tiles", type=int, help="window count of the die that the seed list was chosen for")
     cover.add_argument("--out")
 
     probe = modes.add_parser("probe", help="windows of seeds, each run stopped before its deck")
@@ -690,9 +885,21 @@ def main():
     probe.add_argument("--cores", type=int, default=1)
     probe.add_argument("--parallel", type=int, default=1)
     probe.add_argument("--timeout", type=int, default=900)
+    probe.add_argument("--table", action="store_true", help="print every needed tile with the seeds that drew it")
+
+    current = modes.add_parser("current", help="whether a finished drc run judged these files")
+    current.add_argument("run")
+    current.add_argument("--file", action="append", required=True)
+
+    markers = modes.add_parser("markers", help="markers of several runs by rule, each counted once")
+    markers.add_argument("--needed", required=True)
+    markers.add_argument("--run", nargs=2, action="append", required=True, metavar=("SEED", "FOLDER"))
+    markers.add_argument("--def", dest="def_path", help="layout whose nets are named under each violation")
+    markers.add_argument("--out")
 
     arguments = parser.parse_args()
-    handlers = {"needed": mode_needed, "drawn": mode_drawn, "cover": mode_cover, "probe": mode_probe}
+    handlers = {"needed": mode_needed, "every": mode_every, "drawn": mode_drawn, "cover": mode_cover,
+                "probe": mode_probe, "markers": mode_markers, "current": mode_current}
     try:
         return handlers[arguments.mode](arguments)
     except WindowError as error:
