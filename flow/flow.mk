@@ -277,7 +277,9 @@ worst_paths_eco:
 # written from the final layout, since sign-off compares the committed ones
 # with them. The sign-off command then runs whole and the project's own
 # checks after it, on the layout that sign-off judged even if a source
-# changes meanwhile. Any failure fails the target, once all have run.
+# changes meanwhile. Last, sign-off's drc check runs on every window of the
+# base's layout and of the change's (die_drc). Any failure fails the
+# target, once all have run.
 SIGNOFF_CHECKS := check_periods check_floorplan scan_shift clock_skew own_checks clock_watch mutant_proofs enable_proofs check_base_digest
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -295,6 +297,7 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	  $(MAKE) --no-print-directory eco_signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed eco_signoff"; \
 	  $(MAKE) --no-print-directory eco_checks || failed="$$failed eco_checks"; \
 	fi; \
+	$(MAKE) --no-print-directory die_drc die_drc_fails || failed="$$failed die_drc"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # A release starts from an empty build of the layout, views and checks,
@@ -304,7 +307,7 @@ signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 # release, and the change's configuration passes the same bars.
 .PHONY: release
 release:
-	rm -rf $(FLOW_BUILD) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(BUILD)/signoff $(BUILD)/signoff_release $(BUILD)/signoff_eco_release
+	rm -rf $(FLOW_BUILD) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(DIE_DRC_DIR) $(BUILD)/signoff $(BUILD)/signoff_release $(BUILD)/signoff_eco_release
 	$(MAKE) --no-print-directory gds picture
 	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory check_base_digest)
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record

@@ -129,16 +129,18 @@ endif
 # Every window of the die
 # =============================================================================
 # Sign-off's drc check runs the deck on 51 of the die's 252 windows, and its
-# draw favours windows that hold more wires, so the sparse ones over the
-# SRAM macros come up in about one run in a hundred. DIE_DRC_SEEDS were
-# chosen by die_drc_probe on release 2.1's layout so that their windows
-# hold all 252 tiles of this outline's grid. The draw depends on the
-# wiring as well as the grid, so the list is only known to hold for the
-# layouts that it was probed and run on. Every run's windows are read
-# again by the cover check, which fails on a tile left undrawn and on a run
-# whose die has another window count than DIE_DRC_TILES.
+# draw favours windows that hold more wiring, so a tile with almost none
+# (over the SRAM macros, in the die's corners) comes up in about one run in
+# two hundred. DIE_DRC_SEEDS were chosen from 763 probes of release 2.1's
+# layout so that their windows hold all 252 tiles of this outline's grid
+# (runs/drc_every_window.rst). The list was chosen for that grid, but the
+# draw also depends on the wiring, so it is known to hold only for the
+# layouts that it has run on. The cover check therefore reads the windows
+# of every run again, and fails on a tile left undrawn and on a run whose
+# die has another window count than DIE_DRC_TILES.
 DIE_DRC_TILES    := 252
-DIE_DRC_SEEDS    ?=
+DIE_DRC_SEEDS    ?= 3 22 25 27 37 39 42 80 81 87 90 101 110 123 130 140 146 155 184 186 \
+                    199 302 357 381 408 424 461 496 637 3049
 DIE_DRC_CORES    ?= 2
 DIE_DRC_PARALLEL ?= 7
 DIE_DRC_DIR      ?= $(BUILD)/die_drc
@@ -196,9 +198,9 @@ die_drc: die_drc_every
 	done | xargs -P $(DIE_DRC_PARALLEL) -L 1 sh -c \
 	  'out=$(DIE_DRC_DIR)/$$0_$$2; \
 	   if [ "$(DIE_DRC_KEEP)" = yes ] && $(DRC_WINDOWS) current $$out --file $$3 --file $$4 > /dev/null; then \
-	     echo "$$0 seed $$2: kept, $$(tail -n 1 $$out.log)"; exit 0; fi; \
+	     echo "$$0 seed $$2: kept, $$(tail -n 1 $$out.log | cut -d " " -f 1-3)"; exit 0; fi; \
 	   signoff run $$1 --only drc -j $(DIE_DRC_CORES) --seed $$2 --out $$out > $$out.log 2>&1; \
-	   status=$$?; echo "$$0 seed $$2: $$(tail -n 1 $$out.log)"; exit $$status' || runs=$$?; \
+	   status=$$?; echo "$$0 seed $$2: $$(tail -n 1 $$out.log | cut -d " " -f 1-3)"; exit $$status' || runs=$$?; \
 	echo "die_drc: $$(( $$(date +%s) - start )) s for $(words $(DIE_DRC_SEEDS)) seeds on $(DIE_DRC_LAYOUTS)"; \
 	$(DIE_DRC_MAKE) die_drc_check && [ $$runs = 0 ] || { echo "die_drc: failed"; exit 1; }
 

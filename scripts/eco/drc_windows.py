@@ -661,6 +661,17 @@ def greedy_cover(drawn, needed):
     return min((prune(most_new()), prune(rarest_first())), key=lambda chosen: (len(chosen), chosen))
 
 
+def cover_bound(drawn, needed):
+    """Needed tiles of which no two share a seed: at least that many seeds are needed."""
+    candidates = {tile: {seed for seed in drawn if tile in drawn[seed]} for tile in needed}
+    blocked, count = set(), 0
+    for tile in sorted(needed, key=lambda tile: (len(candidates[tile]), tile)):
+        if not candidates[tile] & blocked:
+            count += 1
+            blocked |= candidates[tile]
+    return count
+
+
 def mode_probe(arguments):
     grid, needed_list, tags, notes = read_tiles(arguments.needed)
     needed = set(needed_list)
@@ -736,6 +747,7 @@ def mode_probe(arguments):
         print(f"FAIL probe: {len(drawn)} seeds leave {len(undrawn)} needed tiles undrawn: {' '.join(undrawn)}")
         return 1
     chosen = greedy_cover(drawn, needed)
+    print(f"probe: {len(chosen)} seeds chosen; these probes need at least {cover_bound(drawn, needed)}")
     for seed in chosen:
         only = sorted(tile for tile in needed & drawn[seed] if not any(tile in drawn[other] for other in chosen if other != seed))
         print(f"seed {seed}: {len(needed & drawn[seed])} tiles, {len(only)} drawn by no other chosen seed")
