@@ -755,6 +755,40 @@ def mode_probe(arguments):
     return 0
 
 
+def mode_rates(arguments):
+    """How often the probes drew the tiles of each class of signal wiring."""
+    units, die, found, _ = read_def_nets(arguments.def_path, None)
+    grid = Grid(die[2] / units, die[3] / units)
+    segments = {}
+    for shapes in found.values():
+        for kind, x0, y0, _, _ in shapes:
+            if kind == "wire":
+                tile = (min(int(x0 / units / grid.tile_width), grid.columns - 1),
+                        min(int(y0 / units / grid.tile_height), grid.rows - 1))
+                segments[tile] = segments.get(tile, 0) + 1
+    draws = {(column, row): 0 for column in range(grid.columns) for row in range(grid.rows)}
+    probes = sorted(glob.glob(os.path.join(arguments.probes, "probe_*.txt")))
+    if arguments.first:
+        probes = sorted(probes, key=lambda path: int(re.search(r"probe_(\d+)\.txt$", path).group(1)))[:arguments.first]
+    if not probes:
+        raise WindowError(f"no probe list in {arguments.probes}")
+    for path in probes:
+        probe_grid, tiles, _, _ = read_tiles(path)
+        if not probe_grid.same(grid):
+            raise WindowError(f"{path}: another grid than the DEF's")
+        for tile in tiles:
+            draws[tile] += 1
+    print(f"{len(probes)} probes; signal segments by the tile of their first point")
+    print(f"{'segments':>14} {'tiles':>6} {'drawn':>8} {'fewest':>7} {'most':>5}")
+    for low, high in ((0, 10), (10, 100), (100, 500), (500, 1500), (1500, 2500), (2500, None)):
+        tiles = [tile for tile in draws if segments.get(tile, 0) >= low and (high is None or segments.get(tile, 0) < high)]
+        if tiles:
+            rate = 100 * sum(draws[tile] for tile in tiles) / len(tiles) / len(probes)
+            print(f"{low:>6} to {high or '':<5} {len(tiles):6d} {rate:7.2f}% {min(draws[tile] for tile in tiles):7d} "
+                  f"{max(draws[tile] for tile in tiles):5d}")
+    return 0
+
+
 def mode_current(arguments):
     """A finished drc run that judged these very files, so that it need not run again."""
     path = os.path.join(arguments.run, "report.json")
@@ -899,6 +933,11 @@ def main():
     probe.add_argument("--timeout", type=int, default=900)
     probe.add_argument("--table", action="store_true", help="print every needed tile with the seeds that drew it")
 
+    rates = modes.add_parser("rates", help="draw rate of the probes by the signal wiring of each tile")
+    rates.add_argument("--def", dest="def_path", required=True)
+    rates.add_argument("--probes", required=True, help="folder of probe_<seed>.txt lists")
+    rates.add_argument("--first", type=int, help="only the probes of the lowest seeds, this many")
+
     current = modes.add_parser("current", help="whether a finished drc run judged these files")
     current.add_argument("run")
     current.add_argument("--file", action="append", required=True)
@@ -911,7 +950,8 @@ def main():
 
     arguments = parser.parse_args()
     handlers = {"needed": mode_needed, "every": mode_every, "drawn": mode_drawn, "cover": mode_cover,
-                "probe": mode_probe, "markers": mode_markers, "current": mode_current}
+                "probe": mode_probe, "markers": mode_markers, "current": mode_current,
+                "rates": mode_rates}
     try:
         return handlers[arguments.mode](arguments)
     except WindowError as error:
