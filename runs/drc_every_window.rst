@@ -1,0 +1,211 @@
+==========================================
+ Run record: sign-off DRC in every window
+==========================================
+
+Sign-off's drc check cuts the final GDS into windows of a grid of 18 by 14
+tiles, each 9.525 x 9.797 um, over the die of 171.450 x 137.160 um, and
+runs the flow's KLayout deck on 51 of the 252 in one run, a fifth of them.
+The run's seed picks the 51. This record covers the runs that put every
+tile of release 2.1's layout through the deck, the seeds that they use,
+and what is left for release 2.0's base.
+
+1. Draw of the windows
+======================
+
+The draw is not uniform. It favours tiles that hold more signal wiring, so
+that a tile over an SRAM macro or in an empty corner of the die comes up in
+about one run in 175. The table below gives the rate at which the 763
+probes of section 2 drew the tiles of each class of wiring, counted as the
+routed segments of signal nets that start in the tile of release 2.1's
+DEF. It was made by ``scripts/eco/drc_windows.py rates`` from that DEF and
+the probes' tile lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segments in the tile
+     - Tiles
+     - Drawn, mean over the class
+     - Fewest and most draws of a tile
+   * - under 10
+     - 23
+     - 0.57% of runs
+     - 1 and 8
+   * - 10 to 99
+     - 18
+     - 1.19%
+     - 4 and 16
+   * - 100 to 499
+     - 19
+     - 4.53%
+     - 13 and 63
+   * - 500 to 1,499
+     - 50
+     - 13.87%
+     - 51 and 155
+   * - 1,500 to 2,499
+     - 81
+     - 25.97%
+     - 146 and 259
+   * - 2,500 and more
+     - 61
+     - 35.78%
+     - 219 and 366
+
+A cover of the die therefore needs far more seeds than the five that 252
+tiles would take with disjoint draws, and it is set by the rarest tiles.
+The draw also depends on the wiring, so a seed list holds only for the
+layouts that it was run on; the cover check reads the windows of every
+run again rather than trusting the list.
+
+2. Seed probe
+=============
+
+``make die_drc_probe`` starts sign-off's drc check with one seed, waits
+until its 51 windows are written, reads the tile of each window and stops
+the run before the deck. A probe takes about 100 s on one core and keeps
+only its tile list. Probes of seeds 1 to 642 and 3001 to 3121, 763 in
+all, were run on release 2.1's layout, six to thirteen side by side. After
+300 of them 247 tiles had been drawn, after 492 250, and the last tile,
+(6, 4) over an SRAM bank with no signal wiring, came with seed 637.
+
+No fewer than 23 seeds can cover these probes (a bound from tiles of which
+no two share a seed), and the probe's greedy cover takes 30. The list in
+``DIE_DRC_SEEDS`` (``scripts/eco/drc.mk``) also takes 30. It was formed
+while the runs of section 3 went on, as the greedy cover of the first 588
+probes with seed 637 added for the last tile, so that the runs already
+made were kept; no seed of it can be left out.
+
+The seeds that were chosen are listed below with the tiles that each draws
+and the tiles that no other chosen seed draws.
+
+=====  =====  =============================
+Seed   Tiles  Tiles that no other seed draws
+=====  =====  =============================
+3         51    2
+22        51    2
+25        51    4
+27        51    2
+37        51    1
+39        51    2
+42        51    1
+80        51    1
+81        51    1
+87        51    1
+90        51    3
+101       51    4
+110       51    1
+123       51    2
+130       51    1
+140       51    1
+146       51    1
+155       51    1
+184       51    1
+186       51    2
+199       51    1
+302       51    2
+357       51    1
+381       51    3
+408       51    2
+424       51    3
+461       51    2
+496       51    1
+637       51    1
+3049      51    3
+=====  =====  =============================
+
+The counts come from the cover check's table of the runs on release 2.1's
+layout (``build/die_drc/cover_eco.txt``): 53 tiles are drawn by one seed
+only, and the most drawn by 17.
+
+3. DRC runs
+===========
+
+Each seed ran sign-off's drc check on release 2.1's final layout
+(``signoff/buhl_la_eco.toml``, DEF SHA-256 prefix 51eee867a5221f01) with
+two threads, five runs side by side, through ``make die_drc`` (the step of
+``make signoff``) on commits 7016b0c to 10d5e00, the later seeds kept by
+``DIE_DRC_KEEP=yes`` once the list was fixed. That DEF is release 2.1's,
+and its GDS differs from the release run's only in the time stamps of the
+GDS records. All 30 runs passed. The cover check then read the 1,530
+windows of the 30 runs again and the markers of each:
+
+.. code-block:: text
+
+   eco: PASS drc windows: 252 needed tiles drawn by seeds 3 22 25 27 37 39 42 80 81 87
+        90 101 110 123 130 140 146 155 184 186 199 302 357 381 408 424 461 496 637 3049
+   eco: PASS drc markers: no violation; 171127 stock markers
+
+A run's own report reads, for seed 3::
+
+   the deck ran on 51 of the die's 252 windows; --seed draws others
+   37705 markers lie in 13 rules that stock blocks break too, and are not judged
+
+``make die_drc_fails`` then showed the check failing on each planted
+fault: a run whose drc check failed, a run that lost a window file, a
+window with wires at two far corners of the die, the list without seed 81
+(which alone draws tile (0, 13), so exactly that tile is reported
+undrawn), a list chosen for a die of 250 windows, and a run whose report
+holds a judged marker (``M2.S.1``), which the marker summary names with
+its layer and tile.
+
+Release 2.0's base (``signoff/buhl_la.toml``) was not run with the whole
+list in this record. Its first runs, seeds 3, 22, 25 and 37, passed and
+drew exactly the tiles that the same seeds drew on release 2.1, as the
+base and the change differ in 34 nets only.
+
+4. Violations and stock markers
+===============================
+
+No marker of a rule that sign-off judges was found in any window of
+release 2.1's layout, so there is no violation to trace and no change to
+make.
+
+Markers of the rules that stock ASAP7 blocks also break are counted by
+sign-off and not judged. Over the whole die, each marker counted once where
+neighbouring windows both hold it, they are listed below (``make
+die_drc_check``, ``build/die_drc/markers_eco.txt``).
+
+================  =======
+Rule              Markers
+================  =======
+GATE.S.1               44
+LIG.LISD.S.7          352
+LIG.S.4-5          10,637
+LIG.SDT.S.8             4
+M1.S.2             10,808
+M4.S.3                 90
+M4.S.4                 22
+M4.S.5              2,034
+M5.S.5                282
+V0.S.1                497
+V1.S.4                 16
+V2.M3.AUX.2        25,674
+V4.M5.AUX.2        56,108
+V5.M6.AUX.2        13,935
+V6.M7.AUX.2        22,400
+V7.M8.AUX.2        28,224
+Total             171,127
+================  =======
+
+5. Time
+=======
+
+The 30 runs on release 2.1's layout took 612 to 2,268 s each (669 min in
+all) with two threads, beside the probes, which held six to thirteen
+cores. An earlier run of seed 1 with four threads on a quieter machine
+took 548 s and 29 core-minutes in the deck. The whole-die DRC of both
+layouts is therefore about 60 runs of 30 to 40 core-minutes, 2.5 to 3
+hours on 15 cores, and ``make die_drc_fails`` adds 13 minutes (it reads
+every window six times). This is the time that ``make signoff`` and
+``make release`` gain. Neither has yet run whole with it.
+
+6. Not checked
+==============
+
+- Release 2.0's base has been run with 4 of the 30 seeds. Its whole-die
+  cover is part of the next ``make signoff`` or ``make release``.
+- The seeds are known to cover release 2.1's layout only. On 2.0's base,
+  and on any later layout, the cover check decides.
+- ``make signoff`` and ``make release`` have not run whole with the new
+  step, so its time inside them is estimated from the runs above.
