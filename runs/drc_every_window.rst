@@ -149,10 +149,12 @@ undrawn), a list chosen for a die of 250 windows, and a run whose report
 holds a judged marker (``M2.S.1``), which the marker summary names with
 its layer and tile.
 
-Release 2.0's base (``signoff/buhl_la.toml``) was not run with the whole
-list in this record. Its first runs, seeds 3, 22, 25 and 37, passed and
-drew exactly the tiles that the same seeds drew on release 2.1, as the
-base and the change differ in 34 nets only.
+Release 2.0's base (``signoff/buhl_la.toml``) has run 17 of the 30 seeds
+in this record (3, 22, 25, 27, 37, 39, 42, 80, 81, 87, 90, 101, 110, 123,
+130, 637 and 3049). All 17 passed and drew 229 of the 252 tiles. Seeds 3,
+22, 25 and 37, compared window by window, drew exactly the tiles on the
+base that they drew on release 2.1, as the two layouts differ in 34 nets
+only.
 
 4. Violations and stock markers
 ===============================
@@ -203,8 +205,9 @@ every window six times). This is the time that ``make signoff`` and
 6. Not checked
 ==============
 
-- Release 2.0's base has been run with 4 of the 30 seeds. Its whole-die
-  cover is part of the next ``make signoff`` or ``make release``.
+- Release 2.0's base has been run with 17 of the 30 seeds (229 of 252
+  tiles). Its whole-die cover is part of the next ``make signoff`` or
+  ``make release``.
 - The seeds are known to cover release 2.1's layout only. On 2.0's base,
   and on any later layout, the cover check decides.
 - ``make signoff`` and ``make release`` have not run whole with the new

@@ -131,7 +131,7 @@ endif
 # Sign-off's drc check runs the deck on 51 of the die's 252 windows, and its
 # draw favours windows that hold more wiring, so a tile with almost none
 # (over the SRAM macros, in the die's corners) comes up in about one run in
-# two hundred. DIE_DRC_SEEDS were chosen from 763 probes of release 2.1's
+# 175. DIE_DRC_SEEDS were chosen from 763 probes of release 2.1's
 # layout so that their windows hold all 252 tiles of this outline's grid
 # (runs/drc_every_window.rst). The list was chosen for that grid, but the
 # draw also depends on the wiring, so it is known to hold only for the
