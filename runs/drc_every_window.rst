@@ -149,9 +149,10 @@ undrawn), a list chosen for a die of 250 windows, and a run whose report
 holds a judged marker (``M2.S.1``), which the marker summary names with
 its layer and tile.
 
-Release 2.0's base (``signoff/buhl_la.toml``) has run 17 of the 30 seeds
-in this record (3, 22, 25, 27, 37, 39, 42, 80, 81, 87, 90, 101, 110, 123,
-130, 637 and 3049). All 17 passed and drew 229 of the 252 tiles. Seeds 3,
+Release 2.0's base (``signoff/buhl_la.toml``) has run 24 of the 30 seeds
+in this record, all but 357, 381, 408, 424, 461 and 496. All 24 passed and
+drew 240 of the 252 tiles, with no judged marker and 165,948 stock markers
+over those tiles. Seeds 3,
 22, 25 and 37, compared window by window, drew exactly the tiles on the
 base that they drew on release 2.1, as the two layouts differ in 34 nets
 only.
@@ -205,7 +206,7 @@ every window six times). This is the time that ``make signoff`` and
 6. Not checked
 ==============
 
-- Release 2.0's base has been run with 17 of the 30 seeds (229 of 252
+- Release 2.0's base has been run with 24 of the 30 seeds (240 of 252
   tiles). Its whole-die cover is part of the next ``make signoff`` or
   ``make release``.
 - The seeds are known to cover release 2.1's layout only. On 2.0's base,
