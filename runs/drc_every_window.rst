@@ -6,8 +6,8 @@ Sign-off's drc check cuts the final GDS into windows of a grid of 18 by 14
 tiles, each 9.525 x 9.797 um, over the die of 171.450 x 137.160 um, and
 runs the flow's KLayout deck on 51 of the 252 in one run, a fifth of them.
 The run's seed picks the 51. This record covers the runs that put every
-tile of release 2.1's layout through the deck, the seeds that they use,
-and what is left for release 2.0's base.
+tile of release 2.1's layout and of release 2.0's base through the deck,
+and the seeds that they use.
 
 1. Draw of the windows
 ======================
@@ -149,47 +149,69 @@ undrawn), a list chosen for a die of 250 windows, and a run whose report
 holds a judged marker (``M2.S.1``), which the marker summary names with
 its layer and tile.
 
-Release 2.0's base (``signoff/buhl_la.toml``) has run 24 of the 30 seeds
-in this record, all but 357, 381, 408, 424, 461 and 496. All 24 passed and
-drew 240 of the 252 tiles, with no judged marker and 165,948 stock markers
-over those tiles. Seeds 3,
-22, 25 and 37, compared window by window, drew exactly the tiles on the
-base that they drew on release 2.1, as the two layouts differ in 34 nets
-only.
+Release 2.0's base (``signoff/buhl_la.toml``, DEF SHA-256 prefix
+aade96a412a8740e, equal to the release run's DEF) ran the same 30 seeds
+with two threads, three to seven runs side by side, through ``make
+die_drc`` on commits 10d5e00 to 3840482 (the last six, 357, 381, 408, 424,
+461 and 496, on 3840482 with ``DIE_DRC_KEEP=yes`` keeping the 24 before).
+All 30 runs passed, and the cover check of that last ``make die_drc``
+read the windows of both layouts again:
+
+.. code-block:: text
+
+   die_drc: 3341 s for 30 seeds on base eco
+   base: PASS drc windows: 252 needed tiles drawn by seeds 3 22 25 27 37 39 42 80 81 87
+         90 101 110 123 130 140 146 155 184 186 199 302 357 381 408 424 461 496 637 3049
+   base: PASS drc markers: no violation; 171074 stock markers
+   eco: PASS drc windows: 252 needed tiles drawn by seeds 3 22 25 27 37 39 42 80 81 87
+        90 101 110 123 130 140 146 155 184 186 199 302 357 381 408 424 461 496 637 3049
+   eco: PASS drc markers: no violation; 171127 stock markers
+
+The seeds drew the same windows on the base as on release 2.1 but for one:
+seed 408 drew tile (1, 4) on the base where it drew tile (14, 6) on 2.1,
+as the two layouts differ in the wiring of 34 nets and the draw follows
+the wiring. Both tiles are drawn by other seeds as well, so the counts of
+tiles that one seed alone draws, in the table of section 2, are the same
+for the base (``build/die_drc/cover_base.txt``).
 
 4. Violations and stock markers
 ===============================
 
 No marker of a rule that sign-off judges was found in any window of
-release 2.1's layout, so there is no violation to trace and no change to
-make.
+release 2.1's layout or of release 2.0's base, so there is no violation to
+trace, no change to make and nothing to add to 2.0's release notes.
 
 Markers of the rules that stock ASAP7 blocks also break are counted by
 sign-off and not judged. Over the whole die, each marker counted once where
 neighbouring windows both hold it, they are listed below (``make
-die_drc_check``, ``build/die_drc/markers_eco.txt``).
+die_drc_check`` of the last ``make die_drc``, ``build/die_drc/markers_eco.txt``
+and ``markers_base.txt``). None of them is judged.
 
-================  =======
-Rule              Markers
-================  =======
-GATE.S.1               44
-LIG.LISD.S.7          352
-LIG.S.4-5          10,637
-LIG.SDT.S.8             4
-M1.S.2             10,808
-M4.S.3                 90
-M4.S.4                 22
-M4.S.5              2,034
-M5.S.5                282
-V0.S.1                497
-V1.S.4                 16
-V2.M3.AUX.2        25,674
-V4.M5.AUX.2        56,108
-V5.M6.AUX.2        13,935
-V6.M7.AUX.2        22,400
-V7.M8.AUX.2        28,224
-Total             171,127
-================  =======
+================  ===========  ===========
+Rule              Release 2.1  Release 2.0
+================  ===========  ===========
+GATE.S.1                   44           44
+LIG.LISD.S.7              352          352
+LIG.S.4-5              10,637       10,637
+LIG.SDT.S.8                 4            4
+M1.S.2                 10,808       10,808
+M4.S.3                     90           88
+M4.S.4                     22           20
+M4.S.5                  2,034        2,012
+M5.S.5                    282          282
+V0.S.1                    497          497
+V1.S.4                     16           16
+V2.M3.AUX.2            25,674       25,674
+V4.M5.AUX.2            56,108       56,108
+V5.M6.AUX.2            13,935       13,908
+V6.M7.AUX.2            22,400       22,400
+V7.M8.AUX.2            28,224       28,224
+Total                 171,127      171,074
+================  ===========  ===========
+
+The 53 more on release 2.1 lie in the M4, M5 and M6 rules (M4.S.3 2,
+M4.S.4 2, M4.S.5 22, V5.M6.AUX.2 27), the layers on which its 34 nets
+were rerouted.
 
 5. Time
 =======
@@ -197,7 +219,9 @@ Total             171,127
 The 30 runs on release 2.1's layout took 612 to 2,268 s each (669 min in
 all) with two threads, beside the probes, which held six to thirteen
 cores. An earlier run of seed 1 with four threads on a quieter machine
-took 548 s and 29 core-minutes in the deck. The whole-die DRC of both
+took 548 s and 29 core-minutes in the deck. The 30 runs on release 2.0's
+base took 955 to 1,992 s each (608 min in all), with two threads, the
+last six beside a ``make release`` in a clean clone. The whole-die DRC of both
 layouts is therefore about 60 runs of 30 to 40 core-minutes, 2.5 to 3
 hours on 15 cores, and ``make die_drc_fails`` adds 13 minutes (it reads
 every window six times). This is the time that ``make signoff`` and
@@ -206,10 +230,8 @@ every window six times). This is the time that ``make signoff`` and
 6. Not checked
 ==============
 
-- Release 2.0's base has been run with 24 of the 30 seeds (240 of 252
-  tiles). Its whole-die cover is part of the next ``make signoff`` or
-  ``make release``.
-- The seeds are known to cover release 2.1's layout only. On 2.0's base,
-  and on any later layout, the cover check decides.
+- The seeds are known to cover release 2.1's layout and release 2.0's
+  base, on which they ran. On any later layout the cover check decides,
+  and fails naming each tile that no seed drew.
 - ``make signoff`` and ``make release`` have not run whole with the new
   step, so its time inside them is estimated from the runs above.

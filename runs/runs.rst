@@ -333,3 +333,13 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0 in 252 of 252 windows
      - 11,124
      - ``runs/drc_every_window.rst``
+   * - sign-off's drc check with 30 seeds, every window of release 2.0's base
+     - 12
+     - sign-off (drc only)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 252 of 252 windows
+     - 11,124
+     - ``runs/drc_every_window.rst``
