@@ -221,11 +221,20 @@ all) with two threads, beside the probes, which held six to thirteen
 cores. An earlier run of seed 1 with four threads on a quieter machine
 took 548 s and 29 core-minutes in the deck. The 30 runs on release 2.0's
 base took 955 to 1,992 s each (608 min in all), with two threads, the
-last six beside a ``make release`` in a clean clone. The whole-die DRC of both
-layouts is therefore about 60 runs of 30 to 40 core-minutes, 2.5 to 3
-hours on 15 cores, and ``make die_drc_fails`` adds 13 minutes (it reads
-every window six times). This is the time that ``make signoff`` and
-``make release`` gain. Neither has yet run whole with it.
+last six beside a ``make release`` in a clean clone.
+
+``make release`` of commit 3840482 in a clean clone with an empty HOME
+then ran the step whole, from an empty build, with nothing else running
+beside the step (the last six base runs above ran at low priority beside
+the release's first hour): ``make die_drc`` took 12,156 s (3 h 22 min) for the 60 runs,
+seven side by side with two threads, and ``make die_drc_fails`` 13 min.
+The release took 6 h 26 min in all: 1 h 44 min before the step (layout,
+whole sign-off runs and own checks of both configurations), 3 h 35 min
+in it and 1 h 06 min after it (views and the two release runs). This is
+the time that the step adds to ``make signoff`` and ``make release``. Its
+cover tables and marker lists (``build/die_drc/cover_*.txt``,
+``markers_*.txt``) are byte-equal to those of the runs above, and both
+release runs passed with nothing pending.
 
 6. Not checked
 ==============
@@ -233,5 +242,7 @@ every window six times). This is the time that ``make signoff`` and
 - The seeds are known to cover release 2.1's layout and release 2.0's
   base, on which they ran. On any later layout the cover check decides,
   and fails naming each tile that no seed drew.
-- ``make signoff`` and ``make release`` have not run whole with the new
-  step, so its time inside them is estimated from the runs above.
+- ``make release`` now takes 6 h 26 min, 3 h 35 min of it in the
+  whole-die DRC, which leaves little room in a working session. Running
+  the DRC beside the release runs, which do not fill the machine, would
+  shorten it; that has not been built or run.
