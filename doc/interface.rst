@@ -384,7 +384,8 @@ A report is one 32-bit word on ``fb_data``, taken when ``fb_valid`` and
 An ACK adds the up step of the active table to the user's offset and a NACK
 subtracts the down step, both limited to -2048 and 2047 (8 log2 units either
 way). Op 2 replaces the offset with its value limited to the same range, and
-op 3 replaces both start MCS fields and keeps the offset. The offset field
+op 3 replaces both start MCS fields and keeps the offset. Section 7 gives
+the outcome of an op 3 taken while its user is searched. The offset field
 of the record keeps its 13 bits. The range was -4096 to 4095, with op 2
 unlimited, up to release 1.2; release 1.3 changed it by a metal-only ECO, so
 that a long run of NACKs cannot move a user's search start more than 8 log2
@@ -583,8 +584,8 @@ below.
      - report and search read for one user in the same window
      - order free: the record's ``offset`` is one of the values the offset held between the user's last beat and its record
    * - offset macro
-     - start-MCS write-back and a later report
-     - both applied; they change different fields
+     - start-MCS write-back and a report
+     - applied in grant order. An ACK, a NACK or op 2 changes only the offset. An op 3 writes the same fields as the write-back, so one taken between the user's last beat and its record may be replaced by the write-back, and one taken after the record stands.
    * - offset macro
      - write-back and the next search of the same user
      - the next search starts from the written start MCS
