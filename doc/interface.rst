@@ -535,7 +535,8 @@ the first searched user that uses a copied table carries ``table_new``
 where the new table gives the same records as the old, such as the commit
 of an unchanged table after a ring reset. Where a ring reset leaves it open
 whether a commit took effect, a record with ``table_new`` shows that its
-copy happened.
+copy happened, provided every earlier copy has already had its record with
+``table_new``.
 
 6. Resets
 =========

@@ -612,10 +612,10 @@ at the ports.
 
 Firmware can read from the field which decisions use a new table, also
 where the new table gives the same records as the old, such as the commit
-of an unchanged table after a ring reset. Where a ring reset leaves it open
-whether a commit took effect (interface, section 5.4), a record with
-``table_new`` shows that its copy happened. In releases up to 2.0 bit [121]
-is zero.
+of an unchanged table after a ring reset. What a record with ``table_new``
+shows where a ring reset leaves it open whether a commit took effect is
+given in the Buhl-LA interface, section 5.4. In releases up to 2.0 bit
+[121] is zero.
 
 8.2 Masks and views
 -------------------
