@@ -125,7 +125,7 @@ must run for the whole minimum length listed below.
      - the core, the record queue, the feedback buffer, the commit
        acknowledge and the active table's valid flag
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 8 ``ring_clk`` cycles
      - the ring station, the commit request and the pending flag
 
 Either reset can be used alone. A core reset leaves the ring working, so
