@@ -394,7 +394,8 @@ units from its measured SINR.
 ``fb_ready`` is low in core reset, during the clearing walk, until the first
 commit after a core reset has completed, and while the report buffer is
 full. The buffer holds two reports, so reports can be taken on back-to-back
-cycles while the offset macro is free.
+cycles while the offset macro is free. Each report reads and writes the
+macro, so reports are taken at one every two cycles sustained.
 
 5. Register ring
 ================
