@@ -498,7 +498,7 @@ Unlisted bits read as zero and are ignored on writes.
 
 Every address not listed answers a read or a write with status 2 and zero
 data. A write to
-``STATUS`` answers status 2. A write to the staged table or ``COMMIT``
+``STATUS`` answers status 2 and zero data. A write to the staged table or ``COMMIT``
 while a commit is pending, or while staged writes are locked, is refused
 with status 1 and changes nothing.
 
