@@ -562,7 +562,9 @@ A core reset alone leaves the ring working: words pass and the staged table
 can be read. Users in progress are lost without a record. A ring reset alone
 leaves the core working with its active table. No port accepts a transfer
 while the logic behind it is in reset, and every port can accept in the
-first cycle after its reset ends where section 2.4, 4 or 5.2 allows it.
+first cycle after its reset ends where section 2.4, 4 or 5.2 allows it. A
+reset ends when its synchronizer releases it, on the second edge of its
+clock after the pin rises.
 
 7. Order where requests meet
 ============================
