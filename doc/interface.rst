@@ -586,7 +586,7 @@ below.
      - applied to the stored offset; the search keeps the offset it read at user start, which the record shows
    * - offset macro
      - report and search read for one user in the same window
-     - order free: the record's ``offset`` is one of the values the offset held between the user's last beat and its record
+     - order free: the record's ``offset`` is one of the values the offset held between the user's last beat and its record. A report taken before the user's last beat is applied before its search read.
    * - offset macro
      - start-MCS write-back and a report
      - applied in grant order. An ACK, a NACK or op 2 changes only the offset. An op 3 writes the same fields as the write-back, so one taken between the user's last beat and its record may be replaced by the write-back, and one taken after the record stands.
