@@ -494,7 +494,7 @@ Unlisted bits read as zero and are ignored on writes.
      - ``STATUS``
      - [3:0]
      - r
-     - [0] commit pending, [1] active table valid, [2] core in reset, [3] staged writes locked
+     - [0] commit pending, [1] active table valid, [2] core in reset (the synchronized ``rst_n``, not the clearing walk), [3] staged writes locked
 
 Every address not listed answers a read or a write with status 2 and zero
 data. A write to
