@@ -248,7 +248,9 @@ included.
 ``chan_tready`` is low while the core is in reset, during the 64-cycle walk
 that clears the offset macro after a core reset, until the first commit
 after a core reset has completed (section 5.4), and whenever neither SINR
-bank is free. It may also be low for up to three cycles out of every four
+bank is free. A malformed user holds a bank as a searched user does, from
+its first beat until about 35 cycles after its last beat at the earliest.
+``chan_tready`` may also be low for up to three cycles out of every four
 while tone groups are taken, because the complex MACs take one tone group
 every four cycles. A gap in ``chan_tvalid`` only delays the user.
 
