@@ -445,8 +445,11 @@ with ``answered`` low and ``hop`` above zero with ``hop`` decremented. It
 takes a word with ``answered`` low and ``hop`` zero: it carries out the read
 or write, sets ``answered`` and ``status``, replaces ``data`` with the read
 value on a read, and passes the word on. Every word leaves through one
-register stage, in arrival order. ``ring_in_ready`` is low while the ring
-side is in reset, and ``ring_out_valid`` is low then.
+register stage, in arrival order. A word taken into an empty station leaves
+on the second ``ring_clk`` edge after the one that took it at the earliest,
+and the station takes no word while it holds one, so it passes at most one
+word every three cycles. ``ring_in_ready`` is low while the ring side is in
+reset, and ``ring_out_valid`` is low then.
 
 5.3 Registers
 -------------
