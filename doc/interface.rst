@@ -523,10 +523,10 @@ and then low and the active table is valid. The host can poll ``STATUS``.
 
 A core reset marks the active table invalid. A commit that is pending at a
 core reset, or whose acknowledge the reset cuts short, completes after the
-reset: the ring side raises its request again whenever it sees the
-acknowledge low while the synchronized table-valid flag is low. After a
-core reset the block takes no channel stream or feedback until a commit has
-completed.
+reset: the ring side raises its request again, while the commit is
+pending, whenever it sees the acknowledge low and the synchronized
+table-valid flag low. After a core reset the block takes no channel stream
+or feedback until a commit has completed.
 
 A ring reset clears the station, the request and the pending flag but not
 the staged table. Staged writes and commits are then refused until the
