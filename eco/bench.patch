@@ -39,7 +39,15 @@
        lsbs.push_back(64 + 2 * i);
 --- a/tb/buhl_la_env.sv
 +++ b/tb/buhl_la_env.sv
-@@ -144,8 +144,15 @@
+@@ -67,6 +67,7 @@
+   localparam int  WATCHDOG_CYCLES     = 40000;
+   localparam int  CORE_RESET_MIN      = 16;
+   localparam int  RING_RESET_MIN      = 8;
++  localparam int  CORE_WAITS_RING     = 4;
+   localparam int  READY_AFTER_RELEASE = 67;
+ 
+   // ===========================================================================
+@@ -144,8 +145,15 @@
    bit         staged_known [128];
    la_table    tables [$];
    int         table_state [$];
@@ -56,7 +64,7 @@
    int         offset_of [64];
    int         start_1ss_of [64];
    int         start_2ss_of [64];
-@@ -221,6 +228,10 @@
+@@ -221,6 +229,10 @@
    int records_invalid = 0;
    int records_two = 0;
    int records_new_table = 0;
@@ -67,7 +75,66 @@
    int records_full_search = 0;
    int record_window_choices = 0;
    int ratings [3] = '{0, 0, 0};
-@@ -297,11 +308,13 @@
+@@ -274,6 +286,47 @@
+   endtask
+ 
+   // ===========================================================================
++  // Reset pins falling between edges
++  // ===========================================================================
++  // The handshake outputs of a domain hold from the fall of its reset pin to
++  // the next rising edge of its clock, in every run.
++  bit         core_fall_open = 1'b0;
++  logic [2:0] core_fall_held;
++  bit         ring_fall_open = 1'b0;
++  logic [1:0] ring_fall_held;
++  int         core_falls = 0;
++  int         ring_falls = 0;
++  int         high_at_fall [5] = '{0, 0, 0, 0, 0};
++
++  always @(negedge rst_n) begin
++    core_fall_held = {chan_tready, fb_ready, dec_tvalid};
++    core_fall_open = 1'b1;
++    core_falls++;
++    for (int i = 0; i < 3; i++) if (core_fall_held[2 - i] === 1'b1) high_at_fall[i]++;
++  end
++
++  always @(posedge clk) core_fall_open = 1'b0;
++
++  always @(chan_tready or fb_ready or dec_tvalid)
++    if (core_fall_open && {chan_tready, fb_ready, dec_tvalid} !== core_fall_held)
++      fail($sformatf("chan_tready/fb_ready/dec_tvalid changed from %b to %b after rst_n fell, before the next clk edge",
++                     core_fall_held, {chan_tready, fb_ready, dec_tvalid}));
++
++  always @(negedge ring_rst_n) begin
++    ring_fall_held = {ring_in_ready, ring_out_valid};
++    ring_fall_open = 1'b1;
++    ring_falls++;
++    for (int i = 0; i < 2; i++) if (ring_fall_held[1 - i] === 1'b1) high_at_fall[3 + i]++;
++  end
++
++  always @(posedge ring_clk) ring_fall_open = 1'b0;
++
++  always @(ring_in_ready or ring_out_valid)
++    if (ring_fall_open && {ring_in_ready, ring_out_valid} !== ring_fall_held)
++      fail($sformatf("ring_in_ready/ring_out_valid changed from %b to %b after ring_rst_n fell, before the next ring_clk edge",
++                     ring_fall_held, {ring_in_ready, ring_out_valid}));
++
++  // ===========================================================================
+   // Core side sampling and driving
+   // ===========================================================================
+ 
+@@ -282,8 +335,8 @@
+            || ring_flights.size() > 0 || ring_queue.size() > 0;
+   endfunction
+ 
+-  // Resets are asserted asynchronously, so no ready or valid may be high from
+-  // the first edge of a reset.
++  // A reset rises on the first edge after its pin falls, so a transfer can
++  // still be made on that edge, and no ready or valid may be high after it.
+   function automatic void core_reset_acted();
+     bit commit_maybe;
+     core_checks = 1'b1;
+@@ -297,11 +350,13 @@
        start_2ss_of[u] = 0;
      end
      // only the staged table can become active after a core reset
@@ -83,7 +150,50 @@
      end
      commit_maybe = pending_state != 0;
      foreach (ring_flights[i])
-@@ -490,20 +503,63 @@
+@@ -314,7 +369,7 @@
+ 
+   function automatic void check_core_transfer(string port);
+     progress_cycle = core_cycle;
+-    if (core_reset_edges >= 1) fail($sformatf("%s transfer while the core is in reset", port));
++    if (core_reset_edges >= 2) fail($sformatf("%s transfer while the core is in reset", port));
+     if (core_gate_closed) fail($sformatf("%s transfer after a core reset before any commit was requested", port));
+   endfunction
+ 
+@@ -332,9 +387,9 @@
+ 
+     if ($isunknown({chan_tready, dec_tvalid, fb_ready}))
+       fail($sformatf("core handshake unknown: chan_tready %b dec_tvalid %b fb_ready %b", chan_tready, dec_tvalid, fb_ready));
+-    if (core_reset_edges >= 1 && (chan_tready || fb_ready))
++    if (core_reset_edges >= 2 && (chan_tready || fb_ready))
+       fail($sformatf("core port ready in reset: chan_tready %b fb_ready %b", chan_tready, fb_ready));
+-    if (core_reset_edges >= 1 && dec_tvalid) fail("dec_tvalid high in core reset");
++    if (core_reset_edges >= 2 && dec_tvalid) fail("dec_tvalid high in core reset");
+ 
+     // Counting the first edge with rst_n high as edge 0, edges 0 and 1 release
+     // the synchronizer and edges 2 to 65 make the 64 walk writes. A ready can
+@@ -362,7 +417,7 @@
+     dec_last_data = dec_tdata;
+     if (dec_tvalid && dec_tready) begin
+       progress_cycle = core_cycle;
+-      if (core_reset_edges >= 1) fail("decision record leaves in reset");
++      if (core_reset_edges >= 2) fail("decision record leaves in reset");
+       if ($isunknown(dec_tdata)) fail($sformatf("decision record with unknown bits: %h", dec_tdata));
+       record_received(dec_tdata);
+     end
+@@ -382,8 +437,11 @@
+     end
+   endfunction
+ 
++  // With ring_rst_n low too, rst_n is held until the ring side has had
++  // CORE_WAITS_RING edges of its reset. Sample N + 1 follows edge N.
+   function automatic void core_drive();
+-    if (!rst_n && core_reset_hold && core_reset_edges >= core_reset_length) begin
++    if (!rst_n && core_reset_hold && core_reset_edges >= core_reset_length
++        && (ring_rst_n || ring_reset_edges > CORE_WAITS_RING)) begin
+       rst_n = 1'b1;
+       core_reset_hold = 1'b0;
+       core_rise_ring = ring_cycle;
+@@ -490,20 +548,63 @@
          expected[i].offsets.push_back(offset_of[number]);
    endfunction
  
@@ -149,7 +259,7 @@
      if (expected.size() == 0) begin
        fail($sformatf("record with no user outstanding: %h", got));
        return;
-@@ -540,25 +596,46 @@
+@@ -540,25 +641,46 @@
      end
      if (entry.offsets.size() > 1) record_window_choices++;
  
@@ -168,24 +278,24 @@
 +      fail($sformatf("first searched record after a core reset (user %0d, sequence %0d) carries table_new 0",
 +                     entry.number, sequence_number));
 +      return;
++    end
++    table_choices(mark, entry.min_table, choices);
++    if (choices.size() == 0 && mark) begin
++      fail($sformatf("record of user %0d (sequence %0d) carries table_new, but no commit was taken after table %0d of the records before it",
++                     entry.number, sequence_number, table_current[0]));
++      return;
      end
 -    if (matched < 0) begin
 -      fail($sformatf("record of user %0d, scode %0d, sequence %0d, start %0d/%0d, tables %0d to %0d:%s",
 -                     entry.number, entry.scode, sequence_number, start_1ss_of[entry.number],
 -                     start_2ss_of[entry.number], first, tables.size() - 1, difference));
-+    table_choices(mark, entry.min_table, choices);
-+    if (choices.size() == 0 && mark) begin
-+      fail($sformatf("record of user %0d (sequence %0d) carries table_new, but no commit was taken after table %0d of the records before it",
-+                     entry.number, sequence_number, table_current[0]));
++    if (choices.size() == 0) begin
++      fail($sformatf("record of user %0d (sequence %0d) carries table_new 0, but table %0d was committed before its first beat and no record has carried table_new since",
++                     entry.number, sequence_number, entry.min_table));
        return;
      end
 -    if (matched > table_floor) records_new_table++;
 -    table_floor = matched;
-+    if (choices.size() == 0) begin
-+      fail($sformatf("record of user %0d (sequence %0d) carries table_new 0, but table %0d was committed before its first beat and no record has carried table_new since",
-+                     entry.number, sequence_number, entry.min_table));
-+      return;
-+    end
 +
 +    // Every table that gives the record stays possible for the next one.
 +    tables_giving(entry, got, offset, sequence_number, choices, places, outcome, difference);
@@ -212,7 +322,7 @@
      start_1ss_of[entry.number] = outcome.start_1ss;
      start_2ss_of[entry.number] = outcome.start_2ss;
      last_record = outcome.record;
-@@ -584,6 +661,10 @@
+@@ -584,6 +706,10 @@
      pending_state = 0;
      unlocked_known = 1'b0;
      ring_hold_armed = 1'b0;
@@ -223,7 +333,87 @@
    endfunction
  
    function automatic bit is_commit_write(logic [63:0] word);
-@@ -1779,6 +1860,217 @@
+@@ -605,8 +731,8 @@
+ 
+     if ($isunknown({ring_in_ready, ring_out_valid}))
+       fail($sformatf("ring handshake unknown: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+-    if (ring_reset_edges >= 1 && ring_in_ready) fail("ring_in_ready high in ring reset");
+-    if (ring_reset_edges >= 1 && ring_out_valid) fail("ring_out_valid high in ring reset");
++    if (ring_reset_edges >= 2 && ring_in_ready) fail("ring_in_ready high in ring reset");
++    if (ring_reset_edges >= 2 && ring_out_valid) fail("ring_out_valid high in ring reset");
+ 
+     // The first two edges after the release belong to the synchronizer.
+     if (ring_reset_edges == 0 && ring_cycle - ring_release_cycle < 2 && ring_in_ready)
+@@ -1494,6 +1620,60 @@
+     end
+   endtask
+ 
++  // Each reset pin falls inside a clock phase while every handshake output of
++  // its domain is high: a record held by dec_tready with both readies up, an
++  // empty station, and a station holding a word with ring_out_ready low.
++  task automatic reset_between_edges();
++    logic [31:0] status;
++    longint      limit;
++    int          high_before [5];
++
++    high_before = high_at_fall;
++    dec_stall = 1'b1;
++    chan_queue.push_back(make_user(random_range(0, 63), 0, 0));
++    limit = core_cycle + 20000;
++    while (!(dec_tvalid && chan_tready && fb_ready && !chan_active)) begin
++      @(negedge clk);
++      if (core_cycle > limit) fail("no record held with chan_tready and fb_ready high");
++    end
++    @(negedge clk);
++    #(clk_low_ns / 2.0);
++    rst_n = 1'b0;
++    core_reset_length = CORE_RESET_MIN;
++    core_reset_hold = 1'b1;
++    core_resets++;
++    core_fall_ring = ring_cycle;
++    dec_stall = 1'b0;
++    wait_resets_released();
++    ring_settle(status);
++    commit_table();
++
++    ring_wait_idle();
++    @(negedge ring_clk);
++    #(2.0 + 0.1 * random_range(0, 18));
++    ring_reset_now(RING_RESET_MIN);
++    wait_resets_released();
++    ring_settle(status);
++
++    ring_ready_percent = 0;
++    ring_queue.push_back(passing_word());
++    limit = ring_cycle + 100;
++    while (!ring_out_valid) begin
++      @(negedge ring_clk);
++      if (ring_cycle > limit) fail("no ring word held at ring_out");
++    end
++    @(negedge ring_clk);
++    #(2.0 + 0.1 * random_range(0, 18));
++    ring_reset_now(RING_RESET_MIN);
++    ring_ready_percent = 100;
++    wait_resets_released();
++    ring_settle(status);
++
++    for (int i = 0; i < 5; i++)
++      if (high_at_fall[i] == high_before[i])
++        fail($sformatf("handshake output %0d was not high when its reset pin fell", i));
++  endtask
++
+   task automatic test_resets();
+     la_table     table_value;
+     logic [31:0] status;
+@@ -1509,6 +1689,7 @@
+     start_up(table_value);
+     wait_records(200000);
+     $display("ring word taken %0d ring cycles after the ring reset ended", ring_release_latency);
++    reset_between_edges();
+ 
+     // stored words that a core reset must clear
+     for (int u = 40; u < 44; u++) begin
+@@ -1779,6 +1960,217 @@
    endtask
  
    // ===========================================================================
@@ -441,7 +631,7 @@
    // Run
    // ===========================================================================
  
-@@ -1839,6 +2131,7 @@
+@@ -1839,6 +2231,7 @@
        "resets":       test_resets();
        "workload":     test_workload();
        "offsets":      test_offsets();
@@ -449,7 +639,7 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1846,9 +2139,10 @@
+@@ -1846,15 +2239,18 @@
      wait_core(100);
      if (expected.size() != 0) fail($sformatf("%0d records never arrived", expected.size()));
      if (finished) $finish;
@@ -463,6 +653,14 @@
      $display("ratings 0/1/2: %0d/%0d/%0d (%0d met MCS 0 without an MCS), reports %0d, ring words %0d (%0d refused), unlisted status 0/2: %0d/%0d",
               ratings[0], ratings[1], ratings[2], ratings_without_mcs, reports_total, ring_words_total, ring_refused,
               ring_unlisted_status[0], ring_unlisted_status[2]);
+     $display("resets acted: core %0d, ring %0d; STATUS read in a core reset %0d; offsets saturated %0d; %0d core cycles",
+              core_reset_total, ring_reset_total, status_in_reset, offset_saturated, core_cycle);
+     $display("first ready after a core reset: %0d cycles at the soonest", ready_latency_least);
++    $display("reset pins watched to the next edge: rst_n %0d, ring_rst_n %0d; high at the fall: chan_tready %0d fb_ready %0d dec_tvalid %0d ring_in_ready %0d ring_out_valid %0d",
++             core_falls, ring_falls, high_at_fall[0], high_at_fall[1], high_at_fall[2], high_at_fall[3], high_at_fall[4]);
+     finished = 1'b1;
+     $display("BENCH PASS");
+     $finish;
 --- a/design.json
 +++ b/design.json
 @@ -78,7 +78,8 @@

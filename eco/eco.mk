@@ -3,15 +3,17 @@
 # =============================================================================
 
 # An ECO is its source patches (eco/*.patch), its patch script, which
-# reconnects spares on the base's final database, and its sign-off
-# configuration, which eco/change.mk names. A trial change takes other
-# values on the command line.
+# reconnects spares on the base's final database, the scripts that the
+# patch script sources (ECO_SOURCED), and its sign-off configuration, which
+# eco/change.mk names. A trial change takes other values on the command
+# line.
 -include eco/change.mk
 
 ECO_DIR      ?= $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  ?= $(sort $(wildcard eco/*.patch))
 ECO_SCRIPT   ?=
+ECO_SOURCED  ?=
 ECO_CONFIG   ?=
 
 .PHONY: eco_source
@@ -52,12 +54,12 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth/synth.stamp
 	@test -n "$(ECO_SCRIPT)" || { echo "eco_synth: no ECO script is named"; exit 1; }
 	@mkdir -p $(@D) && rm -f $@
 	$(eco_synth_command)
-	@grep '^table_new:' $(ECO_DIR)/synth/patch.log
+	@grep -E '^(table_new|reset_edge):' $(ECO_DIR)/synth/patch.log
 
 # The base's files enter the keys by content only, so that an ECO never
 # starts a stage of the base.
 $(ECO_DIR)/synth/synth.stamp: FORCE
-	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/synth/synth.v,$(call stage_settings,$(eco_synth_command)))
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(ECO_SOURCED) $(BASE_BUILD)/synth/synth.v,$(call stage_settings,$(eco_synth_command)))
 
 # -----------------------------------------------------------------------------
 # Patch on the base's final database
@@ -77,7 +79,7 @@ $(ECO_DIR)/patched.def: $(ECO_DIR)/patch.stamp
 	@test -s $(ECO_DIR)/scan_chains.txt || { echo "eco_patch: the patch wrote no scan chain list"; exit 1; }
 
 $(ECO_DIR)/patch.stamp: FORCE
-	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(BASE_BUILD)/final.odb $(BASE_BUILD)/scan_chains.txt,$(call stage_settings,$(eco_patch_command)))
+	+@$(call refresh_stamp,$(LAYOUT_COMMON) $(ECO_SCRIPT) $(ECO_SOURCED) $(BASE_BUILD)/final.odb $(BASE_BUILD)/scan_chains.txt,$(call stage_settings,$(eco_patch_command)))
 
 # -----------------------------------------------------------------------------
 # Routing with every other net held

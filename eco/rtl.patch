@@ -87,3 +87,97 @@
      total1,
      ratings,
      sequence_count,
+--- a/rtl/buhl_la_ingest.sv
++++ b/rtl/buhl_la_ingest.sv
+@@ -365,8 +365,7 @@
+     end
+   end
+ 
+-  // The reset is asserted asynchronously, so the ready register can still be
+-  // high in the first cycle of a reset. Masking it keeps the port closed then.
++  // The ready register clears one edge after the reset rises
+   assign chan_tready = ready_reg & ~rst;
+ 
+   // ===========================================================================
+--- a/rtl/buhl_la_offsets.sv
++++ b/rtl/buhl_la_offsets.sv
+@@ -123,7 +123,7 @@
+     end
+   end
+ 
+-  // masked by the asynchronously asserted reset, as at the ring input
++  // masked by the reset from the edge on which it rises, as at the ring input
+   assign fb_ready = accepting & ~rst;
+ 
+   // ---------------------------------------------------------------------------
+--- a/rtl/buhl_la_record_queue.sv
++++ b/rtl/buhl_la_record_queue.sv
+@@ -19,8 +19,7 @@
+   logic pop;
+   logic valid_reg;
+ 
+-  // The reset is asserted asynchronously, so the valid register can still be
+-  // high in the first cycle of a reset. Masking it keeps the port quiet then.
++  // The valid register clears one edge after the reset rises
+   assign dec_tvalid = valid_reg & ~rst;
+ 
+   assign push = record_valid && record_ready;
+--- a/rtl/buhl_la_reset_sync.sv
++++ b/rtl/buhl_la_reset_sync.sv
+@@ -1,5 +1,5 @@
+ // =============================================================================
+-// buhl_la_reset_sync.sv : asynchronous assert, synchronous release
++// buhl_la_reset_sync.sv : reset synchronizer, asserted and released on edges
+ // =============================================================================
+ module buhl_la_reset_sync (
+   input  logic clk,
+@@ -10,17 +10,21 @@
+   logic stage1;
+   logic stage2;
+ 
+-  // The only asynchronous flops of the design. Both preset while rst_n is low.
++  // Only the first stage presets while rst_n is low. The second takes it on
++  // the next edge, so that the reset, the port masks and the clock-gate
++  // enables that follow it change only on a clock edge.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       stage1 <= 1'b1;
+-      stage2 <= 1'b1;
+     end else begin
+       stage1 <= 1'b0;
+-      stage2 <= stage1;
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    stage2 <= stage1;
++  end
++
+   assign rst = stage2;
+ 
+ endmodule
+--- a/rtl/buhl_la_ring_station.sv
++++ b/rtl/buhl_la_ring_station.sv
+@@ -68,9 +68,9 @@
+     end
+   end
+ 
+-  // The registered ready is masked by the reset, which is asserted
+-  // asynchronously. No word is taken at the first edge of a reset, and one
+-  // can be taken in the first cycle after it.
++  // The reset rises on an edge and the registers clear on the next, so the
++  // mask closes the port for that cycle. A word can be taken in the first
++  // cycle after the reset.
+   assign ring_in_ready = accepting & ~rst;
+ 
+   // ---------------------------------------------------------------------------
+@@ -115,8 +115,7 @@
+     end
+   end
+ 
+-  // The reset is asserted asynchronously, so the outgoing flag can still be
+-  // high in the first cycle of a reset. Masking it keeps the port quiet then.
++  // The outgoing flag clears one edge after the reset rises
+   assign ring_out_valid = outgoing & ~rst;
+   assign ring_out_data  = slot;
+ 

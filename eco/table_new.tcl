@@ -347,6 +347,8 @@ move_pin [$bit findITerm D] $bit_d
 move_pin [$held_121 findITerm D] $bit_true
 move_pin [$dec_121 findITerm D] $dec_d
 
+source eco/reset_edge.tcl
+
 if {$netlist_only} {
   write_verilog $::env(ECO_SYNTH_OUT)
   puts "table_new: [llength $patch_log] cells added to the synthesized netlist"

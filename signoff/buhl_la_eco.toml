@@ -1,5 +1,5 @@
 # =============================================================================
-# buhl_la_eco.toml : sign-off configuration of the table_new ECO
+# buhl_la_eco.toml : sign-off configuration of the metal-only ECO
 # =============================================================================
 include = "signoff/buhl_la.limits.toml"
 name = "buhl_la_eco"
@@ -13,14 +13,14 @@ gds   = "build/eco/final.gds"
 # -----------------------------------------------------------------------------
 # Frozen base layers
 # -----------------------------------------------------------------------------
-# The ECO reconnects spare cells of release 2.0 in metal. Its cells, fill,
+# The ECO reconnects cells of release 2.0 in metal. Its cells, fill,
 # pins, outline, ports and clock tree stay those of the base, as do M8, M9
 # and the vias on either side of M8.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "metal-only change of record bit 121 on the base layers of release 2.0"
+reason = "metal-only change of record bit 121 and of the reset synchronizers on the base layers of release 2.0"
 
 [[goal]]
 figure = "cells_added"
@@ -91,13 +91,13 @@ reason = "scan flops are swapped after the floorplan and chained after global pl
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released through the two-stage reset synchronizer u_core_reset"
+reason = "core reset, taken by the preset of the first stage of u_core_reset and asserted and released by its second stage on clk edges"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]
-reason = "ring reset, asserted asynchronously and released through the two-stage reset synchronizer u_ring_reset"
+reason = "ring reset, taken by the preset of the first stage of u_ring_reset and asserted and released by its second stage on ring_clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
