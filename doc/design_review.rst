@@ -132,9 +132,9 @@ script of the first full pass to GDS, and the floorplan check in CI.
        the table-valid flag. The ring side took the falling acknowledge as a
        finished commit and never asked again, so ``chan_tready`` stayed low
        for ever.
-     - The ring side raises its request again whenever it sees the
-       acknowledge low while the synchronized table-valid flag is low
-       (Buhl-LA interface, section 5.4).
+     - The ring side raises its request again, while the commit is
+       pending, whenever it sees the acknowledge low while the synchronized
+       table-valid flag is low (Buhl-LA interface, section 5.4).
      - ``test=resets``, with a core reset in each cycle of a commit
        handshake
    * - R11
@@ -649,9 +649,8 @@ run that covers each.
      - A copy in a reset cycle could leave the table valid with the flag
        clear.
      - The request's synchronizer is reset with the core, so a copy can fall
-       only in the first cycle of a reset, which the watch found (the reset
-       is asserted asynchronously); the flag's and the table-valid reset win
-       there, and the plan now says so.
+       only in the first cycle of a reset, which the watch found; the flag's
+       and the table-valid reset win there, and the plan now says so.
      - ``make copy_watch``; ``test=table_new``, core resets around a copy
    * - R56
      - high

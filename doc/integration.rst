@@ -109,10 +109,13 @@ every setup path then gains 89 ps.
 2.2 Resets
 ----------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer inside the block. The SoC can therefore drive them
-from any reset source. The block's flops reset synchronously, so each clock
-must run for the whole minimum length listed below.
+Both resets are active low. Each pin presets the first stage of a
+two-stage synchronizer inside the block, and the second stage asserts and
+releases the reset on the domain's clock edges, so the SoC can drive them
+from any reset source. A domain's handshake outputs hold until the first
+clock edge after the pin falls and are low after it (Buhl-LA interface,
+section 6). The block's flops reset synchronously, so each clock must run
+for the whole minimum length listed below.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +124,8 @@ must run for the whole minimum length listed below.
      - Minimum low time
      - Clears
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles, and while ``ring_rst_n`` is low too, until
+       ``ring_rst_n`` has been low for 4 ``ring_clk`` cycles
      - the core, the record queue, the feedback buffer, the commit
        acknowledge and the active table's valid flag
    * - ``ring_rst_n``
@@ -151,7 +155,8 @@ The staged table has no reset and powers up undefined. Each instance is
 brought up in the following order:
 
 1. Run both clocks with ``scan_en`` low, and hold ``rst_n`` and
-   ``ring_rst_n`` low for at least their minimum lengths.
+   ``ring_rst_n`` low for at least their minimum lengths. ``rst_n`` is
+   released no sooner than 4 ``ring_clk`` cycles after ``ring_rst_n`` fell.
 2. Release both resets, and wait until ``STATUS`` bit 3 (staged writes
    locked) reads low.
 3. Write every staged register: ``CAL1``, ``CAL2``, ``THR1`` and ``THR2`` for
@@ -228,7 +233,7 @@ arrival at the block's registers, and the minimum delay is 0 throughout.
      - 445 ps
      - 5 ns
 
-The resets are asynchronous and have no budget. In ``func`` the scan ports
+The reset pins are taken asynchronously and have no budget. In ``func`` the scan ports
 carry no data and keep the 445 ps of the specification, half of the 889 ps
 period of release 1.3. The budgets are those of 1.3, so at 800 ps the block
 keeps 440 ps of the channel's cycle, 350 ps of the decision's and 400 ps of

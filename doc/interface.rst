@@ -448,8 +448,8 @@ value on a read, and passes the word on. Every word leaves through one
 register stage, in arrival order. A word taken into an empty station leaves
 on the second ``ring_clk`` edge after the one that took it at the earliest,
 and the station takes no word while it holds one, so it passes at most one
-word every three cycles. ``ring_in_ready`` is low while the ring side is in
-reset, and ``ring_out_valid`` is low then.
+word every three cycles. ``ring_in_ready`` and ``ring_out_valid`` are low
+from the first ``ring_clk`` edge of a ring reset until it ends (section 6).
 
 5.3 Registers
 -------------
@@ -547,8 +547,20 @@ copy happened, provided every earlier copy has already had its record with
 6. Resets
 =========
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Their minimum lengths are listed below.
+Each reset pin presets the first stage of a two-stage synchronizer in its
+own domain, and the second stage asserts and releases the reset on rising
+edges of that domain's clock. A reset is asserted on the first edge after
+its pin falls, or on the second where the pin falls inside the setup window
+of the first. The domain's handshake outputs (``chan_tready``, ``fb_ready``
+and ``dec_tvalid`` for ``rst_n``, ``ring_in_ready`` and ``ring_out_valid``
+for ``ring_rst_n``) hold their values from the fall of the pin to that edge
+and are low after it. A transfer on that edge is made by logic that is not
+yet in reset. A beat, report or ring word taken on it is then lost with the
+rest of the domain's state, and a record or ring word given out on it has
+left. From power-up the handshake outputs are defined from the first edge
+of each clock after its pin has fallen.
+
+The minimum lengths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +569,17 @@ synchronizer in their own domain. Their minimum lengths are listed below.
      - Minimum low time
      - Clears
    * - ``rst_n``
-     - 16 ``clk`` cycles, with ``clk`` running
+     - 16 ``clk`` cycles, with ``clk`` running, and while ``ring_rst_n`` is low too, until ``ring_rst_n`` has been low for 4 ``ring_clk`` cycles
      - every core register, the record queue, the feedback buffer, the commit acknowledge and the active table's valid flag
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, with ``ring_clk`` running
      - the station, the commit request and pending flag
+
+The ring side clears its commit request on the second ``ring_clk`` edge
+after its pin falls, or on the third. Where both resets are low, as at
+power-up, the core must stay in reset until then, or it can copy the staged
+table on a request left from the start state, so ``rst_n`` is held for 4
+``ring_clk`` cycles of the ring reset.
 
 A core reset alone leaves the ring working: words pass and the staged table
 can be read. Users in progress are lost without a record. A ring reset alone

@@ -397,12 +397,25 @@ Each is bounded by ``set_max_delay`` of 0.8 ns with ``set_false_path
 5.2 Resets
 ----------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer in each domain. Every other flop resets
-synchronously, because ASAP7's scan flops have no asynchronous reset, or
-has no reset where it holds only data. The minimum lengths (interface
-document, section 6) cover the synchronizer (2 cycles), the clock-gate
-latch (1 cycle) and the longest reset pipeline, with margin.
+``rst_n`` and ``ring_rst_n`` each preset the first stage of a two-stage
+synchronizer in their domain, and the second stage, which has no preset,
+asserts the reset on the first clock edge after the pin falls and releases
+it on the second edge after the pin rises. The reset, the port masks and
+the gate enables that follow it therefore change only on clock edges, and
+the domain's registers clear on the edge after the reset rises. Every other
+flop resets synchronously, because ASAP7's scan flops have no asynchronous
+reset, or has no reset where it holds only data. The minimum lengths
+(interface document, section 6) cover the synchronizer (2 cycles), the
+clock-gate latch (1 cycle) and the longest reset pipeline, with margin.
+
+Where both resets are low, the core reset must also outlast the ring side's
+entry into reset. The commit request clears on the second ``ring_clk``
+edge after ``ring_rst_n`` falls, or on the third where the pin falls inside
+the first edge's setup window, and a core that left its reset before then
+would copy the staged table on a request left from the start state
+(``runs/eco_reset_edge.rst``). ``rst_n`` is therefore held until
+``ring_rst_n`` has been low for 4 ``ring_clk`` cycles, one more than the
+worst entry, with the core's release of two edges on top.
 
 5.3 Clock gating
 ----------------
@@ -891,10 +904,10 @@ acknowledge, while a user's start needs the boundary flag and no such
 request, so the two never fall in one cycle, and the first table read of
 the user that starts in the cycle after a copy sees the new table. The
 request's synchronizer is reset with the core, so a copy can fall only in
-the first cycle of a core reset, before the synchronizer has cleared (the
-reset is asserted asynchronously); the flag's reset and the table-valid
-reset win in that cycle, so no record carries its 1, and the commit
-completes again after the reset (interface document, section 5.4).
+the first cycle of a core reset, before the synchronizer has cleared. The
+flag's reset and the table-valid reset win in that cycle, so no record
+carries its 1, and the commit completes again after the reset (interface
+document, section 5.4).
 ``make copy_watch`` asserts all three on every bench run of the patched
 RTL: at each copy the search is at the boundary, no hand-off is pending and
 no searched user is between its start and its hand-off, and no copy falls
@@ -1085,6 +1098,35 @@ rating unit's clusters, the patch stops with the missing type: no cell is
 added. A change of the rating unit's placement would move the clusters,
 but the ECO works only on 2.0's base, whose digest it checks first.
 
+6.7 Reset assertion on a clock edge (release 2.2)
+-------------------------------------------------
+
+Release 2.2 makes each reset synchronizer's second stage a plain flop, so
+that the synchronized reset rises on a clock edge (section 5.2). Both stages
+are ``DFFASRHQNx1`` cells whose ``RESETN`` pins share one tie-high net. The
+change moves the ``SETN`` pin of ``u_core_reset.stage2`` and of
+``u_ring_reset.stage2`` from the reset pin's buffered net to that tie-high
+net. No cell or spare is used, and three nets are rerouted: the two pin
+nets, which each lose a load, and the tie-high net, which gains two. The
+change is made with the table_new change of release 2.1 by the same patch
+script, which checks that the net is driven by a tie-high cell and that
+both stages of a synchronizer share their preset net before it moves a
+pin.
+
+The path from each stage's ``QN`` is unchanged, so the reset tree and every
+register it reaches keep their timing. The recovery and removal checks at
+the second stage's ``SETN`` go away, and the pin's path to the first stage
+stays bounded by the crossing's ``set_max_delay``. The second stage now
+samples the first stage's preset, which can change at any time, and has one
+clock cycle to resolve before the registers take the reset. Its resolution
+time was not computed, as for the other synchronizers, since the kit gives
+no metastability figures.
+
+The proof is sign-off's ``rtl`` and ``equiv`` on the routed ECO, the latter
+against release 2.0's synthesized netlist with both changes made by the
+patch script. The testbench's watch and reset runs (section 8) fail on
+release 2.1's RTL and pass on the patched RTL.
+
 7. Sizes and margins
 ====================
 
@@ -1131,7 +1173,7 @@ is listed below.
    * - ``test=ring``
      - ring reads and writes, refused writes and commits during traffic, words for other stations, answered words passed unchanged
    * - ``test=resets``
-     - each reset alone in mid-traffic, both together, at minimum length, from a random start state, in each cycle of a commit handshake, and an access in the first cycle after each reset
+     - each reset alone in mid-traffic, both together, at minimum length, from a random start state, in each cycle of a commit handshake, and an access in the first cycle after each reset; each reset pin falling inside a clock phase while every handshake output of its domain is high (release 2.2), and in every run a watch that no handshake output changes between the fall of its reset pin and the next edge of its clock
    * - ``test=workload``
      - back-to-back worst-case users, then idle with both clocks running; prints ``FIGURE user_cycles N`` and the power windows
    * - ``test=table_new`` (release 2.1)
