@@ -182,3 +182,12 @@ fails = "bench"
 [[fault]]
 patch = "eco/faults/table_new_error_takes_flag.patch"
 fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Fault of the patched bench: reset assertion (interface, resets)
+# -----------------------------------------------------------------------------
+# The second synchronizer stage presets again, so the handshake outputs
+# fall between edges; test=resets must fail.
+[[fault]]
+patch = "eco/faults/reset_preset.patch"
+fails = "bench"
