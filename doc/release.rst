@@ -7,8 +7,9 @@ The hard macro ``buhl_la`` was released as 1.0, described in sections 1 to
 base layers carry spare cells (section 5), and as 1.3, which changes the
 offset range in metal only (section 6), all four at 1.125 GHz. Release 2.0
 runs at 1.25 GHz on new base layers with the outline, pins and function of
-1.3 (section 7), and release 2.1 adds the record field ``table_new`` to it
-in metal only (section 8).
+1.3 (section 7). Release 2.1 adds the record field ``table_new`` to it in
+metal only (section 8), and release 2.2 asserts the resets on a clock edge,
+also in metal only (section 9).
 
 1. Contents
 ===========
@@ -697,3 +698,55 @@ static drop, core-clock skew 23.3 ps, clock-pin slew 47.2 ps at TT, idle
 clean in the sampled windows and in every window that a changed net
 crosses, LVS clean, 2,130 cycles per user and a turnaround of 12 cycles.
 The README lists every target against 2.0.
+
+9. Release 2.2
+==============
+
+Release 2.2 changes release 2.1 in metal only so that each synchronized
+reset rises on a clock edge. In 2.1 a reset pin preset both stages of its
+synchronizer, so ``chan_tready``, ``fb_ready``, ``dec_tvalid``,
+``ring_in_ready`` and ``ring_out_valid`` fell between clock edges when the
+pin fell, and a neighbour on the same clock but not in the reset could
+sample them inside its setup window. Release 2.2 takes the place of 2.1
+with no change of the outline, pins, supply straps, abstract or port
+budgets, and its base layers are 2.0's cell for cell. It carries 2.1's
+``table_new``.
+
+9.1 At the ports
+----------------
+
+A reset is asserted on the first rising edge of its clock after the pin
+falls, and the domain's handshake outputs hold their values until that edge
+and are low after it. A transfer on that edge is made by logic that is not
+yet in reset, and a beat, report or ring word taken on it is lost with the
+rest of the reset's state. In 2.1 these outputs fell with the pin and no
+transfer was made on that edge. Where both resets are low, as at power-up,
+``rst_n`` is held until ``ring_rst_n`` has been low for 4 ``ring_clk``
+cycles. The rules are those of the Buhl-LA interface, section 6, and the
+bring-up order of the Buhl-LA integration notes, section 2.3. Nothing else
+changes at the ports.
+
+9.2 Masks and views
+-------------------
+
+The ``SETN`` pins of the two second stages move to the tie-high net of
+their ``RESETN`` pins, and three nets are rerouted on M1 to M7 beside the
+34 of 2.1 (Buhl-LA specification, section 6.7). No cell or spare is used,
+so the spares and scan chains are those of 2.1 (sections 8.3 and 8.4). The
+LEF abstract and the SDC views are byte-equal to 2.1's. In the Liberty
+views each reset pin keeps its setup constraint to its clock, now set by
+the first stage alone and 7 to 11 ps looser at SS, and the other arcs are
+characterized again from the layout's extraction.
+
+9.3 Figures
+-----------
+
+Every target of 2.0 holds on the layout of 2.2: setup +27.2 ps at SS and
+hold +8.9 ps at FF at 800 ps, 49.08 mW in sign-off's power check, 0.96% of
+static drop, port-register skew 11.3 ps, clock-pin slew 47.2 ps at TT,
+core-clock skew 32.3 ps by the own script, idle 3.6% of full load, 98.55%
+of flops behind clock gates, SLVT 8.36%, LVS clean, 2,130 cycles per user
+and a turnaround of 12 cycles. The worst setup path is 2.0's, from
+``dec_tready`` to the record queue's gate enable. The figures come from the
+whole sign-off runs of ``runs/eco_reset_edge.rst``, and the README lists
+every target.

@@ -25,13 +25,13 @@ buhl_la_eco,bench_user_cycles,2130
 buhl_la_eco,cell_area_um2,8318.31
 buhl_la_eco,core_area_um2,22201.5
 buhl_la_eco,die_area_um2,23516.1
-buhl_la_eco,excepted_endpoints,4800
+buhl_la_eco,excepted_endpoints,4792
 buhl_la_eco,exceptions,12
 buhl_la_eco,hold_slack_ns,0.008942
 buhl_la_eco,max_delays_ns,0.8
 buhl_la_eco,period_ns,0.8
 buhl_la_eco,power_mw,49.0764
-buhl_la_eco,setup_slack_ns,0.028612
+buhl_la_eco,setup_slack_ns,0.027224
 buhl_la_eco,synth_cells,44945
-buhl_la_eco,timed_endpoints,45494
+buhl_la_eco,timed_endpoints,45490
 buhl_la_eco,wire_length_um,261299
