@@ -343,3 +343,23 @@ and macros' area as the flow reports it (the macros take 2,697 um2).
      - 0 in 252 of 252 windows
      - 11,124
      - ``runs/drc_every_window.rst``
+   * - reset synchronizers asserted on a clock edge, with table_new, on 2.0's base, metal only (ECO of release 2.2)
+     - 12
+     - sign-off of the ECO's configuration
+     - +27.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 11,124
+     - ``runs/eco_reset_edge.rst``
+   * - sign-off's drc check with 30 seeds, every window of release 2.2's layout
+     - 12
+     - sign-off (drc only)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 252 of 252 windows
+     - 11,124
+     - ``runs/eco_reset_edge.rst``
